@@ -104,9 +104,11 @@ add_pdn_connect -grid macro_grid -layers {M4 M5}
 pdngen
 
 # ---------------------------------------------------------------- pins
-# All pins sit on the east (spine) edge. Scan pins go on M6 beside their
-# segment's stripe; the rest are spread over the edge on M4 in interface
-# order, with the clock at the middle.
+# All pins sit on the east (spine) edge on M4, in interface order with the
+# clock at the middle. Each scan pin goes in among them at its segment's
+# stripe. Scan pins on M6 broke the end-of-line keep-out of the top's wires
+# against the abstract's obstructions at 134 pins (run E03); the M4 pins
+# showed none.
 proc bus_ports {block name} {
   set ports {}
   if {[$block findBTerm $name] ne "NULL"} {
@@ -137,21 +139,27 @@ set edge_ports [concat $control_ports $result_ports \
   [lrange $broadcast_ports 0 [expr {$half - 1}]] core_clk \
   [lrange $broadcast_ports $half end]]
 
-set pin_pitch [expr {($core_ury - $core_lly) / [llength $edge_ports]}]
-set y [expr {$core_lly + $pin_pitch / 2}]
+set edge_pitch [expr {($core_ury - $core_lly) / [llength $edge_ports]}]
+set entries {}
+set k 0
 foreach name $edge_ports {
-  place_pin -pin_name $name -layer $pin_layer -location [list $die_urx $y] \
+  lappend entries [list [expr {$core_lly + ($k + 0.5) * $edge_pitch}] $name]
+  incr k
+}
+set stripe [expr {($core_ury - $core_lly) / $scan_chains}]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set y [expr {$core_lly + ($i + 0.5) * $stripe}]
+  lappend entries [list [expr {$y - 1.0}] "$scan_in_port\[$i\]"]
+  lappend entries [list [expr {$y + 1.0}] "$scan_out_port\[$i\]"]
+}
+# lsort is stable, so ports at one height keep their interface order.
+set entries [lsort -real -index 0 $entries]
+
+set pin_pitch [expr {($core_ury - $core_lly) / [llength $entries]}]
+set y [expr {$core_lly + $pin_pitch / 2}]
+foreach entry $entries {
+  place_pin -pin_name [lindex $entry 1] -layer $pin_layer -location [list $die_urx $y] \
     -pin_size [list $pin_length 0.024] -force_to_die_boundary
   set y [expr {$y + $pin_pitch}]
 }
 
-set stripe [expr {($core_ury - $core_lly) / $scan_chains}]
-for {set i 0} {$i < $scan_chains} {incr i} {
-  set y [expr {$core_lly + ($i + 0.5) * $stripe}]
-  place_pin -pin_name "$scan_in_port\[$i\]" -layer $scan_pin_layer \
-    -location [list $die_urx [expr {$y - 1.0}]] -pin_size [list $pin_length 0.032] \
-    -force_to_die_boundary
-  place_pin -pin_name "$scan_out_port\[$i\]" -layer $scan_pin_layer \
-    -location [list $die_urx [expr {$y + 1.0}]] -pin_size [list $pin_length 0.032] \
-    -force_to_die_boundary
-}

@@ -23,7 +23,6 @@ set tap_distance        25
 # ---------------------------------------------------------------- pins
 set pin_edge            east
 set pin_layer           M4
-set scan_pin_layer      M6
 set pin_length          0.24
 
 # ---------------------------------------------------------------- power grid
