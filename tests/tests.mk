@@ -18,7 +18,7 @@ SCAN_PATTERNS       ?= 32
 
 SCAN_SIM     := build/scan_sim
 XCHECK       := build/xcheck
-CELL_MODELS  := $(SCAN_SIM)/cells/asap7_cells.v
+CELL_MODELS  := $(SCAN_SIM)/cells/asap7_cells.v $(SCAN_SIM)/cells/icg_cells.sv
 MACRO_MODELS := sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv
 SIM_MODELS   := $(CELL_MODELS) $(wildcard sim/cells/*.sv) $(MACRO_MODELS)
 
@@ -27,11 +27,16 @@ SIM_MODELS   := $(CELL_MODELS) $(wildcard sim/cells/*.sv) $(MACRO_MODELS)
 
 # ---------------------------------------------------------------- cell models
 # Functional models from the slow-corner Liberty of every Vt in use. The
-# clock gate has no model there and comes from sim/cells.
-$(CELL_MODELS): $(SYNTH_LIB_SS)
+# clock gates have none there: the one that the RTL names has its model in
+# sim/cells, and every other size gets a generated one.
+$(SCAN_SIM)/cells/asap7_cells.v: $(SYNTH_LIB_SS)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(SCAN_SIM)/cells/models.log \
 	  -p "$(foreach lib,$(SYNTH_LIB_SS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+$(SCAN_SIM)/cells/icg_cells.sv: $(SYNTH_LIB_SS) tests/scan/icg_models.tcl
+	@mkdir -p $(dir $@)
+	tclsh tests/scan/icg_models.tcl $@ ICGx2_ASAP7_75t_L $(SYNTH_LIB_SS)
 
 # sim_files FILE, NETLISTS.., BENCH, INCLUDE_DIR
 define sim_files
