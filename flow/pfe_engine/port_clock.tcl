@@ -32,9 +32,10 @@ proc port_clock_pins {} {
 
 # One round of changes to the port register branches. A branch that is a
 # little early gets a slower size of its buffer, one that is further off a
-# buffer of its own, and one that is late a faster size. offset moves the
+# buffer of its own, and one that is late a faster size, or at the fastest
+# size no buffer of its own. offset moves the
 # window for arrivals that are read on estimated wires. Returns the counts
-# of inserted, resized and unreachable branches.
+# of inserted, resized or removed, and unreachable branches.
 proc trim_round {pins offset} {
   lassign $::port_window low high
   set low  [expr {$low + $::port_guard + $offset}]
@@ -49,6 +50,7 @@ proc trim_round {pins offset} {
   }
   set inserted 0
   set resized 0
+  set removed 0
   set stuck 0
   dict for {driver entries} $branches {
     set times [lmap entry $entries {lindex $entry 1}]
@@ -61,6 +63,15 @@ proc trim_round {pins offset} {
       if {$own && $size > 0} {
         $inst swapMaster [$db findMaster [lindex $sizes [expr {$size - 1}]]]
         incr resized
+      } elseif {$own && $earliest - $::port_buffer_step >= $low - $::port_guard} {
+        # A branch still late behind the fastest size loses its own buffer.
+        # remove_buffers with no name strips every buffer, so the name is
+        # checked first.
+        if {[llength [get_cells -quiet $driver]] != 1} {
+          error "clock: branch buffer $driver not found"
+        }
+        remove_buffers [get_cells $driver]
+        incr removed
       } else {
         incr stuck
       }
@@ -90,7 +101,7 @@ proc trim_round {pins offset} {
       }
     }
   }
-  return [list $inserted $resized $stuck]
+  return [list $inserted [expr {$resized + $removed}] $stuck]
 }
 
 # Reports the port registers' arrivals and returns 1 if all of them lie in
