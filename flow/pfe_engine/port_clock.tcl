@@ -32,8 +32,8 @@ proc port_clock_pins {} {
 
 # One round of changes to the port register branches. A branch that is a
 # little early gets a slower size of its buffer, one that is further off a
-# buffer of its own, and one that is late a faster size, or at the fastest
-# size no buffer of its own. offset moves the
+# buffer of its own, and one that is late as many sizes faster as it is
+# late by steps, or at the fastest size no buffer of its own. offset moves the
 # window for arrivals that are read on estimated wires. Returns the counts
 # of inserted, resized or removed, and unreachable branches.
 proc trim_round {pins offset} {
@@ -61,7 +61,9 @@ proc trim_round {pins offset} {
     set own  [string match port_clock_delay* $driver]
     if {$latest > $high} {
       if {$own && $size > 0} {
-        $inst swapMaster [$db findMaster [lindex $sizes [expr {$size - 1}]]]
+        set steps [expr {int(ceil(($latest - $high) / $::port_size_step))}]
+        set faster [expr {max(0, $size - $steps)}]
+        $inst swapMaster [$db findMaster [lindex $sizes $faster]]
         incr resized
       } elseif {$own && $earliest - $::port_buffer_step >= $low - $::port_guard} {
         # A branch still late behind the fastest size loses its own buffer.

@@ -137,7 +137,7 @@ set port_window          {565 595}
 set port_guard           8
 set port_estimate_offset 15
 set port_rounds          8
-set port_route_rounds    3
+set port_route_rounds    5
 set port_group_size      8
 set port_delay_cell      BUFx4_ASAP7_75t_L
 set port_delay_sizes     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L

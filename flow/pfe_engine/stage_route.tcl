@@ -49,7 +49,7 @@ detailed_route -output_drc [report_file 5_route_drc.rpt] -verbose 1
 # makes way for the changed buffers, the router mends the nets that they
 # touched, and the wires are extracted and read again, for a few rounds: the
 # second route of run E03 moved the earliest register from the window's
-# edge to 561.1 ps.
+# edge to 561.1 ps, and each route of run E06 moved branches by up to 10 ps.
 proc reroute_port_branches {} {
   # The changed branches move hold at the port registers, so hold is
   # repaired again on the new global routes before the detailed route.
