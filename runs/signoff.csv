@@ -40,15 +40,15 @@ pfe_partition,bench_overtaken_worst,13
 pfe_partition,bench_packets_per_kilocycle,1000
 pfe_partition,bench_unbalanced_bound_per_kilocycle,571
 pfe_partition,bench_unbalanced_packets_per_kilocycle,572
-pfe_partition,cell_area_um2,2201.26
+pfe_partition,cell_area_um2,2179.27
 pfe_partition,core_area_um2,11922.3
 pfe_partition,die_area_um2,12111
 pfe_partition,excepted_endpoints,0
 pfe_partition,exceptions,7
-pfe_partition,hold_slack_ns,0.009734
+pfe_partition,hold_slack_ns,0.004987
 pfe_partition,period_ns,1.111
-pfe_partition,power_mw,21.1777
-pfe_partition,setup_slack_ns,0.149057
+pfe_partition,power_mw,21.0219
+pfe_partition,setup_slack_ns,0.190718
 pfe_partition,synth_cells,10661
 pfe_partition,timed_endpoints,26381
-pfe_partition,wire_length_um,138330
+pfe_partition,wire_length_um,137750
