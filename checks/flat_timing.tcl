@@ -46,6 +46,68 @@ proc clock_arrival {pin} {
   return ""
 }
 
+# Names of the registers that the header, verdict and reset ports reach
+# through logic alone: the engine's port registers.
+proc port_register_names {} {
+  set registers [dict create]
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set names {}
+  foreach cell [concat \
+      [get_fanout -from [get_ports $::port_inputs] -endpoints_only -only_cells] \
+      [get_fanin  -to   [get_ports $::port_outputs] -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# The port budgets count from the mean clock arrival at the engine's port
+# registers (Specification, section 10). The engine's SDC calls this proc
+# where it exists, in place of at_mean_arrival, whose mean in a flat netlist
+# would take in every partition register as well. The arrival of a pin is
+# the middle of its early and late rising edge at each corner, and the
+# register nearest the mean at every corner is the reference.
+proc port_budget_reference {clock} {
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} {
+      set_propagated_clock $other
+    }
+  }
+  set name [get_name [get_clocks $clock]]
+  set pins [get_pins [lmap cell [port_register_names] {string cat $cell /CLK}]]
+  set times {}
+  foreach corner $::corners {
+    set values {}
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        fatal "no $name arrival at port register [get_full_name $pin] at $corner"
+      }
+      set value [expr {($early + $late) / 2}]
+      dict lappend times [get_full_name $pin] $value
+      lappend values $value
+    }
+    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set best ""
+  dict for {pin values} $times {
+    set off 0
+    foreach corner $::corners value $values {
+      set off [expr {max($off, abs($value - [dict get $means $corner]))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  set ::port_reference [list $best $means]
+  return [list -clock $name -reference_pin [get_pins $best]]
+}
+
 # ---------------------------------------------------------------- libraries
 if {[catch {
   define_corners {*}$corners
@@ -96,6 +158,13 @@ set engine_clock [get_clocks -quiet [expr {$mode eq "shift" ? "shift_clk" : "cor
 if {[llength $engine_clock] != 1} {
   fatal "constraints: no engine clock in mode $mode"
 }
+
+if {![info exists ::port_reference]} {
+  fatal "constraints: the port budgets' reference register was not chosen"
+}
+lassign $::port_reference reference_pin reference_means
+puts [format "     %-8s port budgets count from %s (port register mean %s ps)" $mode $reference_pin \
+  [join [lmap {corner value} $reference_means {format "%s %.1f" $corner $value}] ", "]]
 
 # ---------------------------------------------------------------- slack
 foreach corner $corners {
@@ -159,19 +228,7 @@ foreach entry $arrivals {
 close $file
 
 # ---------------------------------------------------------------- port registers
-set registers [dict create]
-foreach cell [all_registers -edge_triggered -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-set port_registers {}
-foreach cell [concat \
-    [get_fanout -from [get_ports $port_inputs] -endpoints_only -only_cells] \
-    [get_fanin  -to   [get_ports $port_outputs] -startpoints_only -only_cells]] {
-  set name [get_full_name $cell]
-  if {[dict exists $registers $name] && $name ni $port_registers} {
-    lappend port_registers $name
-  }
-}
+set port_registers [port_register_names]
 if {[llength $port_registers] == 0} {
   fatal "no port registers"
 }

@@ -482,7 +482,13 @@ other registers. The flat timing script checks the window.
 ===============
 
 The port budgets count from the mean clock arrival at the engine's port
-registers (section 9.3). The budgets are listed below.
+registers (section 9.3). The engine's constraints take the register nearest
+the mean over the engine's own registers, with the partitions as blocks,
+which is what the sign-off command's port budgets count from. That mean lies
+below the port registers' mean by the top's other registers, within the
+30 ps that the sign-off clock check allows. The flat timing script links the
+partitions' netlists in and counts from the register nearest the port
+registers' mean, as stated above. The budgets are listed below.
 
 ======================== ============= ========= ========= =====================
 Ports                    Clock         Input     Output    Basis

@@ -51,7 +51,16 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 
 # ---------------------------------------------------------------- header intake
 source /opt/signoff/sdc.tcl
-set engine [at_mean_arrival $engine_clock]
+# The budgets count from the mean clock arrival at the registers. With the
+# partitions as blocks that is the mean over the engine's own registers. The
+# flat timing script links the partitions' netlists in, whose registers would
+# pull the mean 35 ps earlier, and defines port_budget_reference, which takes
+# the mean at the port registers (Specification, section 10).
+if {[llength [info procs ::port_budget_reference]]} {
+  set engine [port_budget_reference $engine_clock]
+} else {
+  set engine [at_mean_arrival $engine_clock]
+}
 
 set header_inputs [get_ports {hdr_tvalid hdr_tdata[*] hdr_tuser[*]}]
 
