@@ -24,7 +24,7 @@ report_stage_timing 5_1_groute $corners
 # every net over the partitions for edge rate, 10,000 buffers that no limit
 # asks for, and the spine then overflows.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold_beside_feedthrough
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_groute_congestion.rpt]
@@ -45,26 +45,74 @@ detailed_route -output_drc [report_file 5_route_drc.rpt] -verbose 1
 # ---------------------------------------------------------------- port registers
 # Neither the placement nor the global routes foretell the port registers'
 # clock arrivals to within the width of their window. Where a register lies
-# outside it on extracted wires, the branches are set once more. Fill then
-# makes way for the changed buffers, the router mends the nets that they
-# touched, and the wires are extracted and read again, for a few rounds: the
-# second route of run E03 moved the earliest register from the window's
-# edge to 561.1 ps, and each route of run E06 moved branches by up to 10 ps.
-proc reroute_port_branches {} {
-  # The changed branches move hold at the port registers, so hold is
-  # repaired again on the new global routes before the detailed route.
+# outside it on extracted wires, the branches are set again by ECO on the
+# routed design: only the nets of new, resized, moved or rewired cells lose
+# their wires and are routed again, so that the other branches keep theirs.
+# Rounds that routed the whole design again moved branches by up to 10 ps
+# (runs E06 and E07) and did not settle.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set signatures [$net getName] \
+      [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  return $signatures
+}
+
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+proc eco_port_branches {pins round} {
+  set block [ord::get_db_block]
   remove_fillers
-  detailed_placement
-  global_route -congestion_report_file [report_file 5_2_groute_congestion.rpt]
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+  set cells_before [cell_states $block]
+  set nets_before  [net_signatures $block]
   global_route -start_incremental
+  unset_dont_touch [get_cells port_clock_delay*]
+  lassign [trim_round $pins 0] inserted changed stuck
+  puts "clock: on extracted wires, round $round, $inserted branches added, $changed resized or removed, $stuck out of reach"
+  set_dont_touch [get_cells port_clock_delay*]
   detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name signature} [net_signatures $block] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $signature} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clock: round $round routes [dict size $touched] nets again"
   global_route -end_incremental -congestion_report_file [report_file 5_2_groute_congestion.rpt]
   filler_placement $::fill_cells
   global_connect
   check_placement -verbose
   detailed_route -output_drc [report_file 5_route_drc.rpt] -verbose 1
+  return [expr {$inserted + $changed}]
 }
 
 set port_pins [port_clock_pins]
@@ -79,14 +127,9 @@ for {set round 1} {1} {incr round} {
     puts "clock: port registers outside the window after $port_route_rounds rounds on extracted wires"
     break
   }
-  unset_dont_touch [get_cells port_clock_delay*]
-  lassign [trim_round $port_pins 0] inserted resized stuck
-  puts "clock: on extracted wires, round $round, $inserted branches added, $resized resized, $stuck out of reach"
-  set_dont_touch [get_cells port_clock_delay*]
-  if {$inserted + $resized == 0} {
+  if {[eco_port_branches $port_pins $round] == 0} {
     break
   }
-  reroute_port_branches
 }
 
 # ---------------------------------------------------------------- results
