@@ -136,37 +136,3 @@ proc trim_port_branches {pins offset} {
   set_dont_touch [get_cells port_clock_delay*]
   report_port_window $pins
 }
-
-# Nets on the combinational paths from the given input ports to the given
-# output ports.
-proc feedthrough_nets {inputs outputs} {
-  set ahead [dict create]
-  foreach pin [get_fanout -from [get_ports $inputs] -flat] {
-    dict set ahead [get_full_name $pin] 1
-  }
-  set nets {}
-  foreach pin [get_fanin -to [get_ports $outputs] -flat] {
-    # ports stand for themselves in the walk; the pins on their nets name them
-    if {[dict exists $ahead [get_full_name $pin]] && [sta::is_object $pin] &&
-        [sta::object_type $pin] eq "Pin"} {
-      lappend nets {*}[get_nets -quiet -of_objects $pin]
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-# Hold repair with the core_rst_n to hdr_tready feed-through held. Its
-# budget is what the two 445 ps port budgets leave, less the derates on the
-# reference register's clock at both ends, and hold buffers ahead of the
-# fork towards the intake registers took 64 ps of it (run E06, -8.2 ps).
-# With the feed-through's nets held, the buffers go behind the fork.
-proc repair_hold_beside_feedthrough {} {
-  set held [feedthrough_nets core_rst_n hdr_tready]
-  if {[llength $held] == 0} {
-    error "clock: no feed-through from core_rst_n to hdr_tready found"
-  }
-  puts "clock: [llength $held] feed-through nets held during hold repair"
-  set_dont_touch $held
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
-  unset_dont_touch $held
-}

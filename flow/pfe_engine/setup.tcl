@@ -156,6 +156,11 @@ set setup_margin         20
 # with its own extraction and the minimum RC at FF.
 set hold_margin          25
 
+# The flow's timer derates the reference register's clock path apart at the
+# two ends of the core_rst_n to hdr_tready feed-through, and sign-off does
+# not: the flow read -6.0 ps of setup there (run E08) where sign-off read
+# +77.9 ps on a like path (run E04). Hold repair may pad that path.
+
 # ---------------------------------------------------------------- fill
 # A filler must match the implant of its neighbours, so fill and decap come
 # in every threshold voltage in use.

@@ -29,7 +29,7 @@ report_stage_timing 4_cts_tree $corners
 # run no repair_design.
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_beside_feedthrough
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

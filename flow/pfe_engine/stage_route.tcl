@@ -24,7 +24,7 @@ report_stage_timing 5_1_groute $corners
 # every net over the partitions for edge rate, 10,000 buffers that no limit
 # asks for, and the spine then overflows.
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_beside_feedthrough
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_groute_congestion.rpt]
