@@ -19,6 +19,7 @@ include tests/tests.mk
 OPENROAD   ?= openroad
 KLAYOUT    ?= klayout
 SIGNOFF    ?= signoff
+SIGNOFF_JOBS ?= 8
 RTL        := rtl/pfe_pkg.sv $(filter-out rtl/pfe_pkg.sv,$(wildcard rtl/*.sv))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
@@ -185,11 +186,11 @@ partition-final:     $(P)/6_final.odb $(P)/6_final.gds partition-views $(P)/6_fi
 partition-image:     $(P)/3_2_place.png $(P)/6_final.png
 
 partition-early: $(P)/3_1_place_gp.odb macro-views
-	$(SIGNOFF) run signoff/pfe_partition.toml --early $(P)/3_1_place_gp.def
+	$(SIGNOFF) run signoff/pfe_partition.toml --early $(P)/3_1_place_gp.def -j $(SIGNOFF_JOBS)
 
 # The whole sign-off run takes about twenty minutes.
 partition-signoff: partition-final macro-views
-	$(SIGNOFF) run signoff/pfe_partition.toml --out build/signoff/pfe_partition
+	$(SIGNOFF) run signoff/pfe_partition.toml --out build/signoff/pfe_partition -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------- macro views
 # Run-time copies of the macro Liberty without the kit's clock-pin energy,
@@ -225,8 +226,8 @@ OWN_CHECKS := check-floorplan-partition check-floorplan-engine check-vt \
 .PHONY: signoff handoff
 signoff: partition-final engine-final macro-views
 	@status=0; \
-	$(SIGNOFF) run signoff/pfe_partition.toml --out build/signoff/pfe_partition || status=1; \
-	$(SIGNOFF) run signoff/pfe_engine.toml --out build/signoff/pfe_engine || status=1; \
+	$(SIGNOFF) run signoff/pfe_partition.toml --out build/signoff/pfe_partition -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pfe_engine.toml --out build/signoff/pfe_engine -j $(SIGNOFF_JOBS) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target \
 	    SCAN_PARTITION_NETLIST=$(P)/6_final.v SCAN_ENGINE_NETLIST=build/pfe_engine/6_final.v \

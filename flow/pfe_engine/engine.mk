@@ -138,7 +138,7 @@ engine-power-sources: $(E)/2_floorplan.odb
 # The top's levels check reads the partition's own last run, so that run
 # comes first. A whole run at the top takes most of an hour, DRC the most.
 engine-signoff: engine-final macro-views
-	$(SIGNOFF) run signoff/pfe_engine.toml --out build/signoff/pfe_engine
+	$(SIGNOFF) run signoff/pfe_engine.toml --out build/signoff/pfe_engine -j $(SIGNOFF_JOBS)
 
 engine-clean:
 	rm -rf $(E)
