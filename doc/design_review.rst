@@ -169,7 +169,7 @@ the top's first whole sign-off run.
        on M7 over the partitions, and the outline is about 320 x 440 um
        (Specification, section 11.2).
      - floorplan check of gaps, the top's global route
-     - gaps pass (widest 9.99 um, run E02); the top's route ends with 268 end-of-line markers at partition pins, open
+     - gaps pass (widest 9.99 um, run E02); the top's route is clean since the partitions' scan pins moved to M4 (run E06)
    * - 15
      - A split of 250 ps top and 300 ps partition is 577 ps derated. A
        routed partition 40 ps later than its abstract gives 619 ps against
@@ -209,7 +209,7 @@ the top's first whole sign-off run.
      - The neighbours' latency is stated, and the engine's port registers
        get 565 to 595 ps of insertion at SS (Specification, section 9.3).
      - flat timing of insertion and skew, with the window check
-     - open (flat timing: port registers 561.1 to 594.4 ps against 565 to 595 ps)
+     - port registers 569.3 to 594.1 ps in the flat timing of run E09
    * - R4
      - A configuration beat with the valid flag clear had no defined
        effect on the diagram-valid bit.

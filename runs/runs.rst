@@ -30,4 +30,10 @@ B01      acf8684    both           mutants      --       --      --     --      
 P05      69fef4f    pfe_partition  signoff      +149     0       +9.7   0        0     2,201    p03_partition_backend.rst
 E03      e5758ad    pfe_engine     signoff      +61.6    0       +13.5  0         0     --       e03_engine_backend.rst
 E04      e5758ad    pfe_engine     signoff      +61.6    0       +13.5  0        0     --       e03_engine_backend.rst
+P06      68b7bda    pfe_partition  signoff      +190.7   0       +5.0   0        0     2,179    e05_pins_and_port_branches.rst
+E05      1fd9f41    pfe_engine     route        --       --      --     0        --    --       e05_pins_and_port_branches.rst
+E06      68f5421    pfe_engine     route        --       --      --     0        --    --       e05_pins_and_port_branches.rst
+E07      87c6122    pfe_engine     route        --       --      --     0        --    --       e05_pins_and_port_branches.rst
+E08      30bf218    pfe_engine     signoff      +64.2    0       +5.5   0        0     2,122    e05_pins_and_port_branches.rst
+E09      a75bc9c    pfe_engine     route        --       --      --     0        --    --       e05_pins_and_port_branches.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
