@@ -98,6 +98,13 @@ if {![file readable $database]} {
   exit 1
 }
 read_db $database
+
+# The engine's settings name its fill cells by threshold voltage, with the
+# flow's tag for each.
+set vt_list $::env(VT_LIST)
+proc vt_tag {vt} {
+  return [string map {VT {}} $vt]
+}
 source $flow_dir/setup.tcl
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -136,9 +143,13 @@ check_group settings {
 # ---------------------------------------------------------------- outline
 if {$level eq "pfe_partition"} {
   check_group utilization {
+    # Fill and decap, which the routed database holds, count as free area.
     set used 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[$master getName] in $fill_cells} {
+        continue
+      }
       set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     }
     set core_area   [expr {double([$core dx]) * [$core dy]}]
