@@ -78,8 +78,16 @@ $(E)/5_route.odb: $(E)/5_route.md5
 	$(call run_stage,$(E)/logs/5_route.log, \
 	  $(E_ENV) THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) $(E_FLOW)/stage_route.tcl)
 
+# ---------------------------------------------------------------- sign-off markers
+$(E)/5_3_eco.md5: $(E)/5_route.odb FORCE
+	$(call stamp,$@,$< $(E_PART_LIBS) $(E_SDCS) $(E_SCRIPTS),)
+
+$(E)/5_3_eco.odb: $(E)/5_3_eco.md5
+	$(call run_stage,$(E)/logs/5_3_eco.log, \
+	  $(E_ENV) THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) $(E_FLOW)/stage_eco.tcl)
+
 # ---------------------------------------------------------------- final
-$(E)/6_final.md5: $(E)/5_route.odb FORCE
+$(E)/6_final.md5: $(E)/5_3_eco.odb FORCE
 	$(call stamp,$@,$< $(E_PART_LIBS) $(E_SDCS) $(E_SCRIPTS),)
 
 $(E)/6_final.odb $(E)/6_final.def $(E)/6_final.v $(E)/6_final.spef &: $(E)/6_final.md5

@@ -8,7 +8,7 @@ source $flow_dir/views.tcl
 
 set corners {SS TT FF}
 set clock_tree_built 1
-load_engine_corners 5_route $corners
+load_engine_corners 5_3_eco $corners
 source $flow_dir/setup.tcl
 
 # ---------------------------------------------------------------- database
