@@ -28,11 +28,12 @@ View                        Contents
 =========================== ====================================================
 GDS                         merged layout of the engine and its partitions
 LEF                         outline, pins and obstructions of the engine
-Liberty                     timing model of the engine, one per corner (SS and
-                            FF)
+Liberty                     timing model of the engine, one per corner (SS, TT
+                            and FF), each written in a session of its own
 Netlist                     gate-level Verilog of the top and the partition,
                             with scan stitched
-SPEF                        parasitics of the top and the partition, per corner
+SPEF                        parasitics of the top and the partition, from the
+                            kit's one set of extraction rules
 SDC                         constraints per mode (``func``, ``shift``,
                             ``capture``, ``mbist``)
 Scan chain order            cells of the 16 chains, from ``scan_in`` to
@@ -42,6 +43,12 @@ Memory-test results         simulation of the final netlist through the TAP,
 Chain test results          shift simulation of every chain and stuck-cell
                             location
 =========================== ====================================================
+
+``make handoff`` collects these views under ``build/handoff``. The SDC files
+count the port budgets from the mean clock arrival at the registers with
+``at_mean_arrival``, which they read from the sign-off command's
+``/opt/signoff/sdc.tcl``; a chip flow without that file needs the reference
+register given by name.
 
 The SRAM macros have a typical-only Liberty model. Macro timing in the
 engine's Liberty carries a 10% derate and is an estimate.

@@ -116,3 +116,48 @@ feed-through, in the three modes that time it (-8.1 ps at SS), for the
 reason given in section 2: the flat script runs on the flow's timer. It
 stays listed in signoff/pending. The rest of the flat timing passes in
 every mode.
+
+4 Release Run from a Clean Checkout
+===================================
+
+Run R01 ran ``make signoff`` in a fresh clone of commit dbd6ee6 with an
+empty home folder. It rebuilt both levels from the RTL to GDS in 40
+minutes, and its DEF files equal those of runs P06 and E09 byte for byte,
+so the flow repeats exactly at its fixed thread counts. The partition's
+sign-off in R01 gave SIGNOFF PASS with 28 checks, the lock comparison
+included.
+
+The engine's sign-off in R01 was stopped and run again on the same layout
+with its figures recorded (run E10), because runs/signoff.csv still held
+the figures of E04. E10 passed 28 checks and failed drc on one marker:
+
+::
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between
+         two M3 : 20nm' at (149.46, 269.22) in pfe_engine
+   SIGNOFF FAIL pfe_engine (not signed off): 28 passed; failed: drc
+
+The router's rules do not carry that spacing. A stage after the detailed
+route (stage_eco.tcl) now blocks the marker's box on M3 and routes the five
+nets with pins within 0.3 um of it again, and the final stage reads its
+database.
+
+The project's own checks ran in the same clone on R01's netlists and
+databases. The floorplan check failed on the routed databases, where it
+had never run before: it counted fill and decap in the partition's
+utilization (88.7%), and it stopped on the engine before its first item.
+Both faults were fixed in commit 71888a2, and on the same layout the check
+then passed every item (partition utilization 51.9%, widest gap 9.99 um).
+
+=========================== ================================================
+Check                       Run R01
+=========================== ================================================
+SLVT share                  partition 0.5%, engine 0.8%
+Chain flush                 16 chains pass at both levels, lengths 163 to
+                            164 and 1,447 to 1,457 (0.61% and 0.69%)
+Stuck-cell location         both values at chain 11 position 44, exact
+Four-state reset            every control output known at both levels
+Flat timing                 fails on the feed-through only (section 3)
+Model test, faulty macros   pass
+=========================== ================================================
