@@ -161,3 +161,38 @@ Four-state reset            every control output known at both levels
 Flat timing                 fails on the feed-through only (section 3)
 Model test, faulty macros   pass
 =========================== ================================================
+
+5 Engine Sign-off E11
+=====================
+
+Run E11 rebuilt the engine in the clone of run R01 at commit f6340aa, with
+the ECO stage between route and final, and ran the sign-off command with
+its figures recorded. The stage found five pins within 0.3 um of the E10
+marker and routed their nets again. The port registers kept their window
+(569.3 to 594.1 ps), since no clock net was touched.
+
+::
+
+   PASS  slack        96 of 96 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pfe_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+================================== ================ ==================
+Figure                             Limit            Run E11
+================================== ================ ==================
+Setup slack at SS, every mode      0                +64.2 ps
+Hold slack at FF, every mode       0                +5.8 ps
+Clock latency, skew (top's own)    --               537 ps, 54 ps
+Static drop at the top             2.0%             1.56%
+Power at the workload              --               181.7 mW
+Cells, all levels                  --               92,862
+================================== ================ ==================
+
+The project's own checks on E11's layout pass, apart from the flat timing
+on the feed-through (section 3): floorplan at both levels, SLVT share, the
+engine's chain flush (1,447 to 1,457 flops, 0.69%) and its four-state reset
+check. The hold slack of both levels (+5.0 ps and +5.8 ps at FF) is thin.

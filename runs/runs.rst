@@ -36,4 +36,7 @@ E06      68f5421    pfe_engine     route        --       --      --     0       
 E07      87c6122    pfe_engine     route        --       --      --     0        --    --       e05_pins_and_port_branches.rst
 E08      30bf218    pfe_engine     signoff      +64.2    0       +5.5   0        0     2,122    e05_pins_and_port_branches.rst
 E09      a75bc9c    pfe_engine     route        --       --      --     0        --    --       e05_pins_and_port_branches.rst
+R01      dbd6ee6    both           make signoff +190.7   0       +5.0   0        0     2,179    e05_pins_and_port_branches.rst
+E10      dbd6ee6    pfe_engine     signoff      +64.2    0       +5.4   0        1     2,123    e05_pins_and_port_branches.rst
+E11      f6340aa    pfe_engine     signoff      +64.2    0       +5.8   0        0     2,123    e05_pins_and_port_branches.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================

@@ -13,19 +13,19 @@ pfe_engine,bench_overtaken_worst,13
 pfe_engine,bench_packets_per_kilocycle,1000
 pfe_engine,bench_unbalanced_bound_per_kilocycle,571
 pfe_engine,bench_unbalanced_packets_per_kilocycle,572
-pfe_engine,cell_area_um2,2185.82
+pfe_engine,cell_area_um2,2122.78
 pfe_engine,core_area_um2,114883
 pfe_engine,die_area_um2,115627
 pfe_engine,excepted_endpoints,532
 pfe_engine,exceptions,12
-pfe_engine,hold_slack_ns,0.013482
+pfe_engine,hold_slack_ns,0.005809
 pfe_engine,max_delays_ns,1.111
 pfe_engine,period_ns,1.111
-pfe_engine,power_mw,183.033
-pfe_engine,setup_slack_ns,0.061636
+pfe_engine,power_mw,181.675
+pfe_engine,setup_slack_ns,0.064172
 pfe_engine,synth_cells,7719
 pfe_engine,timed_endpoints,39014
-pfe_engine,wire_length_um,396818
+pfe_engine,wire_length_um,406990
 pfe_partition,bench_capacity_headers,180
 pfe_partition,bench_cycles,6738
 pfe_partition,bench_cyclic_latency_worst_cycles,4623
