@@ -147,8 +147,9 @@ The project's own checks ran in the same clone on R01's netlists and
 databases. The floorplan check failed on the routed databases, where it
 had never run before: it counted fill and decap in the partition's
 utilization (88.7%), and it stopped on the engine before its first item.
-Both faults were fixed in commit 71888a2, and on the same layout the check
-then passed every item (partition utilization 51.9%, widest gap 9.99 um).
+Both faults were fixed in commit 71888a2. The check then passed every item
+on the same routed partition (utilization 51.9%) and on the routed engines
+of E08 and E11 (widest gap 9.99 um).
 
 =========================== ================================================
 Check                       Run R01
