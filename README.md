@@ -26,7 +26,10 @@ rebuilt both levels from a clean checkout at commit dbd6ee6 with `make
 signoff` (its layouts equal those of runs P06 and E09 byte for byte), and
 the engine in run E11, the same checkout at commit f6340aa after the ECO
 stage that mends a sign-off marker. The own flat-timing check still fails
-on one path, which stands in `signoff/pending`.
+on one path, which stands in `signoff/pending`, so `make signoff` ends with
+a failure. No single `make signoff` has yet run end to end at commit
+f6340aa: R01 was stopped at the engine's sign-off, which then ran as E10
+and, after the ECO stage, as E11 in the same checkout.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
