@@ -64,3 +64,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_packets_per_kilocycle"   # FIGURE packets_per_kilocycle, workload run
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"            # two columns of four 54% partitions, spine, channels and margins at most 10 um
+max = 119500

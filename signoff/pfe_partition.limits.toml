@@ -27,3 +27,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 2.2      # node bank
 macro_mw.fakeregfile_128x64 = 1.4  # header copy
+
+[[goal]]
+figure = "die_area_um2"            # outline at 54% utilization when routed: 6,240 um2 of cells and macros (run P06)
+max = 11750
