@@ -8,12 +8,12 @@ set lockup_cell         DLLx1_ASAP7_75t_L
 set_dont_use            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # ---------------------------------------------------------------- floorplan
-# Outline from the first placed run, at 54% routed utilization and 1.5:1.
-# Placed cells 1,935 um2, grown by 20% to routing and by 131 um2 of hold
-# buffers at the node banks (4 x 75 inputs x 5 BUFx2), with 103 um2 of taps
-# and 3,933 um2 of macros, come to 6,489 um2, so the core is 12,017 um2.
-set core_width          134.3
-set core_height         89.6
+# Outline at 54% routed utilization and about 1.5:1. The routed partition of
+# run P06 held 6,191 um2 of cells, taps and macros, so the core is 11,460
+# um2: 326 rows (88.02 um) by 130.2 um, and the die with its margins is
+# 131.5 x 88.56 um. The two 42-um macro bands take 84.2 um of the height.
+set core_width          131.5
+set core_height         88.02
 set utilization_target  0.54
 set macro_channel       10.0
 set macro_halo          2.0
