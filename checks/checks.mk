@@ -23,25 +23,34 @@ check-floorplan-engine: $(FPCHECK_ENGINE)/$(FLOORPLAN_STAGE).odb $(FPCHECK_PARTI
 	  $(PNR) checks/floorplan.tcl
 
 # ---------------------------------------------------------------- bad input
-# The check must fail on a damaged copy of the placed partition, with one
-# FAIL line for every fault listed in expected.txt.
+# The check must fail on damaged copies of the placed partition, with one
+# FAIL line for every fault listed in the case's expected file: one copy
+# holds too much for its outline and breaks the other targets, the other
+# holds too little.
+FPCHECK_CASES := damage:expected damage_sparse:expected_sparse
+
 check-floorplan-selftest: $(FPCHECK_PARTITION)/3_1_place_gp.odb
 	@mkdir -p $(FPCHECK_DIR)/selftest
-	SOURCE_DB=$< DAMAGED_DB=$(FPCHECK_DIR)/selftest/damaged.odb \
-	  $(PNR) $(FPCHECK_BAD)/damage.tcl > $(FPCHECK_DIR)/selftest/damage.log 2>&1
-	@status=0; \
-	LEVEL=pfe_partition FLOW_DIR=$(FPCHECK_BAD) CHECK_DB=$(FPCHECK_DIR)/selftest/damaged.odb \
-	  CHAIN_FILE=$(FPCHECK_PARTITION)/scan_chains.txt \
-	  $(PNR) checks/floorplan.tcl > $(FPCHECK_DIR)/selftest/check.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL)' $(FPCHECK_DIR)/selftest/check.log; \
-	if [ $$status -ne 1 ]; then \
-	  echo "selftest: the check ended with $$status on the bad input, not 1"; exit 1; \
-	fi; \
-	while read -r line; do \
-	  grep -q -F -- "$$line" $(FPCHECK_DIR)/selftest/check.log \
-	    || { echo "selftest: missing '$$line'"; exit 1; }; \
-	done < $(FPCHECK_BAD)/expected.txt; \
-	echo "selftest: the check failed on the bad input as expected"
+	@for case in $(FPCHECK_CASES); do \
+	  script=$${case%%:*}; expected=$(FPCHECK_BAD)/$${case##*:}.txt; \
+	  out=$(FPCHECK_DIR)/selftest/$$script; \
+	  SOURCE_DB=$< DAMAGED_DB=$$out.odb $(PNR) $(FPCHECK_BAD)/$$script.tcl > $$out.damage.log 2>&1 \
+	    || { echo "selftest: $$script could not damage the database"; exit 1; }; \
+	  status=0; \
+	  LEVEL=pfe_partition FLOW_DIR=$(FPCHECK_BAD) CHECK_DB=$$out.odb \
+	    CHAIN_FILE=$(FPCHECK_PARTITION)/scan_chains.txt \
+	    $(PNR) checks/floorplan.tcl > $$out.check.log 2>&1 || status=$$?; \
+	  echo "---- $$script"; \
+	  grep -E '^(PASS|FAIL)' $$out.check.log; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "selftest: the check ended with $$status on $$script, not 1"; exit 1; \
+	  fi; \
+	  while read -r line; do \
+	    grep -q -F -- "$$line" $$out.check.log \
+	      || { echo "selftest: missing '$$line' on $$script"; exit 1; }; \
+	  done < $$expected; \
+	done; \
+	echo "selftest: the check failed on every bad input as expected"
 
 # ---------------------------------------------------------------- flat timing
 # The top and the eight partitions timed as one design, one session a mode.

@@ -13,7 +13,12 @@ set layer_targets {
   pfe_partition {M6 M6 M6}
   pfe_engine    {M7 M9 M9}
 }
-set utilization_limit 0.54
+# Routed utilization of the partition: the target and the band around it.
+# A placed database is judged by its used area grown as from placement to
+# routing in runs P06 (5,944 to 6,191 um2) and P07 (5,938 to 6,250 um2).
+set utilization_goal      0.54
+set utilization_tolerance 0.01
+set routing_growth        1.05
 set aspect_range      {1.3 1.7}
 set macro_counts      {fakeram_256x64 4 fakeregfile_128x64 4}
 set chain_count       16
@@ -116,7 +121,7 @@ puts "floorplan: $level from $database"
 check_group settings {
   if {$level eq "pfe_partition"} {
     set wanted [list \
-      utilization_target [expr {$utilization_target <= $utilization_limit}] \
+      utilization_target [expr {abs($utilization_target - $utilization_goal) < 1e-6}] \
       scan_chains        [expr {$scan_chains == $chain_count}] \
       scan_balance       [expr {$scan_balance <= $chain_balance}]]
   } else {
@@ -154,10 +159,28 @@ if {$level eq "pfe_partition"} {
     }
     set core_area   [expr {double([$core dx]) * [$core dy]}]
     set utilization [expr {$used / $core_area}]
-    result utilization [expr {$utilization <= $utilization_limit}] \
-      [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $utilization}] \
+    set low  [expr {$utilization_goal - $utilization_tolerance}]
+    set high [expr {$utilization_goal + $utilization_tolerance}]
+
+    # A database without signal wires is grown to a routed estimate.
+    set wired 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set wired 1
+        break
+      }
+    }
+    if {$wired} {
+      set routed $utilization
+      set how    "routed"
+    } else {
+      set routed [expr {$utilization * $routing_growth}]
+      set how    [format "placed %.1f%%, routed estimate" [expr {100 * $utilization}]]
+    }
+    result utilization [expr {$routed >= $low && $routed <= $high}] \
+      [format "%.1f%% %s (%.0f of %.0f um2)" [expr {100 * $routed}] $how \
         [expr {$used / 1e6}] [expr {$core_area / 1e6}]] \
-      [format "at most %.0f%% (routed target)" [expr {100 * $utilization_limit}]]
+      [format "%.0f%% to %.0f%% when routed" [expr {100 * $low}] [expr {100 * $high}]]
   }
 
   check_group aspect {

@@ -571,14 +571,32 @@ Macros                                    3,933     32.7%
 Total                                     6,489     54.0%
 ========================================= ========= ===================
 
-The partition is therefore 134.3 x 90.2 um, with a core of one row and four
-sites less on the three outer edges. The routed partition reached 52.1%
-(run P04). The spine edge is one of the 90-um edges.
+The partition was first built at 134.3 x 90.2 um and reached 51.9% when
+routed (run P06). Its outline is therefore taken from the measured areas of
+that run, as the table below shows.
+
+========================================= ========= ===================
+Item                                      um2       Share of 11,460 um2
+========================================= ========= ===================
+Standard cells, routed (run P06)          2,155     18.8%
+Taps                                      103       0.9%
+Macros                                    3,933     34.3%
+Total                                     6,191     54.0%
+========================================= ========= ===================
+
+The core is 326 rows (88.02 um) by 130.2 um, and the die with its margins
+of one row and four sites (twenty on the pin edge) is 131.5 x 88.56 um, or
+11,646 um2 at 1.48:1. The routed partition reached 54.5% (run P07) with
+6,250 um2, since the denser placement took a few more repair buffers. The
+floorplan check holds the routed utilization to 54% +/- 1 point, and judges
+a placed database by its used area grown by 5% (the growth from placement to
+routing was 4.2% in run P06 and 5.3% in run P07). The spine edge is one of
+the 88.6-um edges.
 
 All 611 partition pins lie on the spine edge: 530 broadcast, 1 credit, 34
 result, 10 memory-test, 34 scan and 2 clock and reset pins. This is one pin
-every 147 nm over 90 um, on the horizontal layers M4 and M6. The staging
-and holding registers and the result queue sit at the pin edge.
+every 144 nm over 88 um, all on M4. The staging and holding registers and
+the result queue sit at the pin edge.
 
 The macros stand along the far edge in two bands, lanes 0 and 1 in the
 south half and lanes 3 and 2 in the north half. A macro's signal pins all
@@ -587,9 +605,13 @@ and every macro is mirrored so that this edge faces the logic at the spine
 edge. In a band the node bank and header copy of one lane are followed by
 those of the next, each with a channel of 10 um on its pin side for the
 hold buffers and the pin wiring. A band is 2 x (16.72 + 8.36) + 4 x 10 =
-90 um deep, and the two bands of 42.0 um take 84 of the 90 um of height.
-The walker table and the lane logic lie between the macro field and the
-pin edge.
+90.2 um deep, and the two bands of 42.0 um take 84.2 um of the 88.0 um of
+core height, which leaves a 3.8-um strip between them. The bands and their
+10-um channels still fit at this outline, so the arrangement of the first
+outline is kept. The global route of run P07 used at most 22.7% of any
+layer, with one spot at 120% of what detailed routing can fill, which
+detailed routing cleared. The walker table and the lane logic lie between
+the macro field and the pin edge.
 
 11.2 Engine
 -----------
