@@ -43,9 +43,9 @@ step macro_views make macro-views
 
 # ---------------------------------------------------------------- function
 step signoff_partition_function \
-  signoff_run signoff/pfe_partition.toml build/signoff/ci_partition --only lock,design,bench,mutants -j "$JOBS"
+  signoff_run signoff/pfe_partition.toml build/signoff/ci_partition --only lock,design,bench,coverage,mutants -j "$JOBS"
 step signoff_engine_function \
-  signoff_run signoff/pfe_engine.toml build/signoff/ci_engine --only lock,design,bench,mutants -j "$JOBS"
+  signoff_run signoff/pfe_engine.toml build/signoff/ci_engine --only lock,design,bench,coverage,mutants -j "$JOBS"
 
 # ---------------------------------------------------------------- flow
 step partition_flow       make ci-flow THREADS="$JOBS"
