@@ -70,14 +70,15 @@ Port                Dir   Width  Function
 
 A beat is transferred on a rising edge of ``core_clk`` at which
 ``hdr_tvalid`` and ``hdr_tready`` are both 1. ``hdr_tready`` is the output
-of a register, gated by ``core_rst_n`` at the pin, so it falls in the same
-cycle as the reset and never depends on ``hdr_tvalid``. At full rate the
-engine accepts one beat in every cycle.
+of a register and depends neither on ``hdr_tvalid`` nor on ``core_rst_n``.
+At full rate the engine accepts one beat in every cycle.
 
 ``hdr_tready`` is 0 in these cases:
 
-- while ``core_rst_n`` is 0, and until the reset has left every register of
-  the engine (section 8);
+- at edges ``E+2`` to ``E+N+3`` of an engine reset, where ``core_rst_n``
+  is first sampled 0 at ``E`` and stays 0 for ``N`` edges. It can still be
+  1 at ``E`` and ``E+1``, and a beat accepted there is discarded
+  (section 8.1);
 - when the two-entry intake buffer is full, which happens while a
   configuration beat waits at the barrier (section 5.3) and when no
   partition can take the next header (no credit, or no partition whose last
@@ -257,17 +258,34 @@ The TAP follows IEEE 1149.1. Its instruction register is 4 bits long and
 captures 4'b0101. Test-Logic-Reset, entered by ``trst_n`` or by five
 ``tck`` cycles with ``tms`` = 1, selects IDCODE.
 
+A shifted instruction takes effect on the falling edge of ``tck`` in
+Update-IR, and a shifted run bit on the falling edge in Update-DR. In
+Test-Logic-Reset every falling edge loads IDCODE and run = 0, and
+``trst_n`` clears both at once. The state register and the shift registers
+change on the rising edge.
+
 =============== ========= ====================================================
 Instruction     Code      Data register
 =============== ========= ====================================================
-IDCODE          4'b0010   32 bits, 32'h1504_6001
+IDCODE          4'b0010   32 bits, 32'h1504_6001 by default
 MBIST           4'b1000   66 bits, below
 BYPASS          4'b1111   1 bit; every unlisted code selects it too
 =============== ========= ====================================================
 
-The IDCODE holds version 4'h1, part number 16'h5046, manufacturer
-identity 11'h000 and bit 0 = 1. The manufacturer identity is set when the
-engine is given a chip's code.
+The IDCODE fields are parameters of ``pfe_engine``, listed below with
+their defaults.
+
+=========== ====================== ========= =========================
+Bits        Field                  Default   Parameter
+=========== ====================== ========= =========================
+31:28       version                4'h1      ``IDCODE_VERSION``
+27:12       part number            16'h5046  ``IDCODE_PART``
+11:1        manufacturer identity  11'h000   ``IDCODE_MANUFACTURER``
+0           fixed                  1
+=========== ====================== ========= =========================
+
+Chip integration sets the manufacturer identity to the chip maker's JEDEC
+code. The default 11'h000 is a placeholder and not a JEDEC code.
 
 The MBIST data register shifts from ``tdi`` at bit 65 towards ``tdo`` at
 bit 0.
@@ -275,7 +293,8 @@ bit 0.
 =========== ================================================================
 Bits        Field
 =========== ================================================================
-0           run: written at Update-DR, read back at Capture-DR
+0           run: written on the falling edge in Update-DR, read back at
+            Capture-DR
 1           done, synchronized into ``tck``
 65:2        fail[63:0]; fail[8p + m] is macro m of partition p
 =========== ================================================================
@@ -322,21 +341,35 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0).
 8.1 Engine Reset
 ----------------
 
-``core_rst_n`` is sampled on the rising edge of ``core_clk``. It is
-registered at the pin and reaches every register of the engine with a reset
+``core_rst_n`` is sampled on the rising edge of ``core_clk`` by a single
+register at the pin, and reaches every register of the engine with a reset
 through three register stages, so that every such register enters and
 leaves reset on the same edge. If ``core_rst_n`` is first sampled 0 at edge
 ``E`` and stays 0 for ``N`` edges, the engine's registers are reset at
 edges ``E+3`` to ``E+N+2``.
 
 The minimum length of ``core_rst_n`` is one ``core_clk`` cycle (one rising
-edge at which it is sampled 0). A reset of the engine alone does this:
+edge at which it is sampled 0). The header port behaves as in the table
+below.
 
-- ``hdr_tready`` falls in the cycle in which ``core_rst_n`` falls and is 0
-  at every edge from ``E`` to ``E+N+2``, so no beat is taken while any
-  register is in reset;
+===================== ============== ==========================================
+Edges                 ``hdr_tready`` A beat offered there
+===================== ============== ==========================================
+``E``, ``E+1``        0 or 1         may be accepted, and is then discarded
+``E+2`` to ``E+N+3``  0              is not accepted
+``E+N+4``             1              is accepted
+===================== ============== ==========================================
+
+A beat accepted at ``E`` or ``E+1`` is discarded without a verdict, like
+every header in flight, and a configuration beat accepted there writes no
+node. No beat is accepted on an edge at which any register is in reset.
+
+A reset of the engine alone also does this:
+
 - headers and configuration beats in flight, walks in flight and records
   not yet transferred are discarded without a verdict;
+- a configuration beat accepted before ``E`` may have written some or all
+  of its nodes;
 - a record may still be transferred on the verdict port at edges ``E`` to
   ``E+3``; such a record is complete and correct;
 - the diagram-valid bit is cleared; the node banks keep their contents;
@@ -386,8 +419,13 @@ Two result queues and the verdict   The merge takes one record per cycle in
 port                                round-robin order; the order is free.
 Memory test and traffic             The test waits until the engine is empty;
                                     headers wait until the test is stopped.
-Engine reset and a header transfer  No transfer while ``core_rst_n`` is 0 or
-                                    its effect is in flight.
+Engine reset and a header transfer  A beat accepted at edges ``E`` and
+                                    ``E+1`` is discarded. None is accepted
+                                    at edges ``E+2`` to ``E+N+3``.
+Engine reset and a configuration    A beat accepted at ``E`` or ``E+1``
+write                               writes no node. One accepted earlier may
+                                    have written nodes, and the diagram-valid
+                                    bit is 0 after the reset.
 Engine reset and a verdict transfer A record taken at edges ``E`` to ``E+3``
                                     is valid; later ones are discarded.
 TAP reset and a test                The test stops; the run bit reads 0.

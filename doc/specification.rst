@@ -266,9 +266,10 @@ reload of several beats sends 0 in all but the last.
 ========
 
 ``core_rst_n`` is registered at the pin and reaches every register with a
-reset through three register stages. All such registers enter and leave
-reset on the same edge, at the top and in the partitions alike. The stages
-are placed as follows.
+reset through three register stages. The stage 1 register is the only load
+of the pin. All registers with a reset enter and leave reset on the same
+edge, at the top and in the partitions alike. The stages are placed as
+follows.
 
 ===== ================================== ======================================
 Stage Placement                          Copies
@@ -281,11 +282,28 @@ Stage Placement                          Copies
 The depth is equal at the top and in the partitions because a partition that
 left reset one edge after the top could send a ``cr_release`` from its old
 state to a freshly reset credit counter, which would then exceed W.
-``hdr_tready`` is gated by ``core_rst_n`` at the pin and held low until the
-last stage releases, so that no beat is taken on an edge at which any
-register is in reset. The edge numbering and the behaviour of each reset
-alone and together are given in the Stirling-PFE Interface Specification,
-section 8.
+
+``hdr_tready`` is the output of the intake's ready register, which is
+closed by the three stages alone. Stage 1 sees the pin one edge late, so a
+beat can still be taken on the edge at which the pin first reads low and on
+the next. From the edge after those two, the ready register is closed until
+one edge after the last stage releases, and no beat is taken on an edge at
+which any register is in reset.
+
+A configuration beat enters the intake head on the edge at which it is
+taken, reaches the spine one edge later at the earliest and sets the
+partition's first write cycle on the edge after that. The node bank takes
+the write on the third edge after the beat was taken. For a beat taken on
+the edge at which the pin first reads low, that is the first edge of the
+reset, and the bank, which has no reset, would still take the write. The
+intake therefore withholds its head from dispatch while any stage is low.
+Nothing leaves the intake from the edge after the pin first reads low until
+the reset ends, so the beats taken on those two edges write no node. A beat
+taken earlier can still write some or all of its nodes, but its valid flag
+is lost with the diagram-valid bit.
+
+The edge numbering and the behaviour of each reset alone and together are
+given in the Stirling-PFE Interface Specification, section 8.
 
 Registers with a reset use a synchronous reset and sample it on each
 ``core_clk`` edge. A single low sample at the pin travels down the pipeline
@@ -297,9 +315,14 @@ with the core and samples ``run`` again two cycles after reset ends.
 
 ``trst_n`` clears the TAP and its ``tck`` registers asynchronously and is
 released on ``tck``. Its minimum length of one ``tck`` period covers the
-asynchronous clear, and its release is timed like any ``tck`` input. A TAP
-reset clears ``run``, which reaches ``core_clk`` through the synchronizer
-and stops a test as a written ``run = 0`` would.
+asynchronous clear, and its release is timed like any ``tck`` input on the
+rising-edge registers. The instruction register and ``run`` are updated on
+the falling edge of ``tck``, where IEEE 1149.1 places Update-IR and
+Update-DR, and ``tdo`` changes on the falling edge too. A release that lands
+on a falling edge cannot change these three, because the TAP is then in
+Test-Logic-Reset, where each of them loads its reset value. A TAP reset
+clears ``run``, which reaches ``core_clk`` through the synchronizer and
+stops a test as a written ``run = 0`` would.
 
 The two domains meet only at the ``run`` and done synchronizers. A core
 reset clears done and sets all fail bits on the same edge, but done reaches

@@ -3,6 +3,12 @@
 // ============================================================================
 module pfe_engine
   import pfe_pkg::*;
+#(
+  // IDCODE fields, manufacturer identity set at chip integration
+  parameter logic [3:0]  IDCODE_VERSION      = 4'h1,
+  parameter logic [15:0] IDCODE_PART         = 16'h5046,
+  parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
+)
 (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -36,7 +42,7 @@ module pfe_engine
   logic                         rst_n;
   logic                         reset_active;
 
-  logic                         head_valid;
+  logic                         head_offer;
   logic                         head_config;
   logic [HANDLE_W-1:0]          head_handle;
   logic [BEAT_W-1:0]            head_data;
@@ -81,7 +87,6 @@ module pfe_engine
   // ---------------------------------------------------------------- intake
   pfe_intake u_intake (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
     .rst_n               (rst_n),
     .reset_active        (reset_active),
     .intake_stop         (intake_stop),
@@ -89,7 +94,7 @@ module pfe_engine
     .hdr_tready          (hdr_tready),
     .hdr_tdata           (hdr_tdata),
     .hdr_tuser           (hdr_tuser),
-    .head_valid          (head_valid),
+    .head_offer          (head_offer),
     .head_config         (head_config),
     .head_handle         (head_handle),
     .head_data           (head_data),
@@ -101,7 +106,7 @@ module pfe_engine
   pfe_dispatch u_dispatch (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
-    .head_valid   (head_valid),
+    .head_valid   (head_offer),
     .head_config  (head_config),
     .head_take    (head_take),
     .send         (send),
@@ -315,7 +320,11 @@ module pfe_engine
   end
 
   // ---------------------------------------------------------------- memory test
-  pfe_tap u_tap (
+  pfe_tap #(
+    .IDCODE_VERSION      (IDCODE_VERSION),
+    .IDCODE_PART         (IDCODE_PART),
+    .IDCODE_MANUFACTURER (IDCODE_MANUFACTURER)
+  ) u_tap (
     .tck        (tck),
     .trst_n     (trst_n),
     .tms        (tms),

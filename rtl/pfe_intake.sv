@@ -5,7 +5,6 @@ module pfe_intake
   import pfe_pkg::*;
 (
   input  logic                  core_clk,
-  input  logic                  core_rst_n,
   input  logic                  rst_n,
   input  logic                  reset_active,
   input  logic                  intake_stop,
@@ -17,7 +16,7 @@ module pfe_intake
   input  logic [HANDLE_W:0]     hdr_tuser,
 
   // head of the buffer
-  output logic                  head_valid,
+  output logic                  head_offer,
   output logic                  head_config,
   output logic [HANDLE_W-1:0]   head_handle,
   output logic [BEAT_W-1:0]     head_data,
@@ -27,6 +26,7 @@ module pfe_intake
 );
 
   logic                  ready;
+  logic                  head_valid;
   logic                  accept;
   logic                  load_head;
   logic                  skid_valid;
@@ -35,9 +35,7 @@ module pfe_intake
   logic [BEAT_W-1:0]     skid_data;
 
   // ---------------------------------------------------------------- handshake
-  // The pin AND keeps a beat from being taken on an edge at which reset is
-  // sampled, one cycle before the ready register can see it.
-  assign hdr_tready = ready & core_rst_n;
+  assign hdr_tready = ready;
   assign accept     = hdr_tvalid & hdr_tready;
   assign load_head  = head_take | ~head_valid;
 
@@ -102,6 +100,13 @@ module pfe_intake
       end
     end
   end
+
+  // ---------------------------------------------------------------- head offer
+  // The head is hidden from dispatch while the reset travels down the
+  // pipeline. A configuration beat taken on the edge at which the pin first
+  // reads low would otherwise reach its first node bank write on the first
+  // reset edge, which the banks, having no reset, would still take.
+  assign head_offer = head_valid & ~reset_active;
 
   // ---------------------------------------------------------------- status
   assign intake_closed_empty = ~ready & ~head_valid & ~skid_valid;

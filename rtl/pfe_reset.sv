@@ -16,6 +16,7 @@ module pfe_reset
   logic spine_rst_n;
 
   // ---------------------------------------------------------------- stage 1
+  // sole load of core_rst_n
   always_ff @(posedge core_clk) begin
     pin_rst_n <= core_rst_n;
   end
@@ -34,6 +35,6 @@ module pfe_reset
   end
 
   // ---------------------------------------------------------------- intake hold
-  assign reset_active = ~core_rst_n | ~pin_rst_n | ~spine_rst_n | ~rst_n;
+  assign reset_active = ~pin_rst_n | ~spine_rst_n | ~rst_n;
 
 endmodule

@@ -3,6 +3,11 @@
 // ============================================================================
 module pfe_tap
   import pfe_pkg::*;
+#(
+  parameter logic [3:0]  IDCODE_VERSION      = 4'h1,
+  parameter logic [15:0] IDCODE_PART         = 16'h5046,
+  parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
+)
 (
   input  logic                          tck,
   input  logic                          trst_n,
@@ -22,7 +27,7 @@ module pfe_tap
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
   localparam logic [3:0]  IR_IDCODE    = 4'b0010;
   localparam logic [3:0]  IR_MBIST     = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_6001;
+  localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
   localparam int          MBIST_DR_W   = PARTITIONS * MACROS + 2;
 
   typedef enum logic [3:0] {
@@ -100,7 +105,8 @@ module pfe_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // falling edge, as IEEE 1149.1 places Update-IR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -141,7 +147,8 @@ module pfe_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // falling edge, as IEEE 1149.1 places Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

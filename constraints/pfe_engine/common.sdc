@@ -70,8 +70,8 @@ set_output_delay {*}$engine -max 445 [get_ports hdr_tready]
 set_output_delay {*}$engine -min 0   [get_ports hdr_tready]
 
 # ---------------------------------------------------------------- engine reset
-# core_rst_n also gates hdr_tready at the pin beside it, so that feed-through
-# gets what the two 445 ps budgets leave of the cycle (221 ps at 900 MHz).
+# core_rst_n feeds only the first register of the reset pipeline, beside
+# hdr_tready, and keeps the header budget
 set_input_delay  {*}$engine -max 445 [get_ports core_rst_n]
 set_input_delay  {*}$engine -min 0   [get_ports core_rst_n]
 
@@ -105,11 +105,12 @@ set tap_inputs [get_ports {tms tdi trst_n}]
 set_input_delay  {*}$tap -max 10000 $tap_inputs
 set_input_delay  {*}$tap -min 0     $tap_inputs
 
-# A trst_n release at the full budget lands on the falling edge that clocks
-# the tdo register. That register resets to 0 and loads 0 outside Shift-IR
-# and Shift-DR, which the TAP reaches no sooner than four rising edges after
-# reset, so the release cannot change it. Its recovery check is dropped and
-# its removal check kept.
+# A trst_n release at the full budget lands on a falling edge of tck, which
+# clocks the instruction register, the run bit and tdo. The TAP is still in
+# Test-Logic-Reset on that edge, where the instruction loads IDCODE, run
+# loads 0 and tdo loads 0, each its reset value, so the release cannot
+# change them. Their recovery checks are dropped and their removal checks
+# kept.
 set_false_path -setup -from [get_ports trst_n] -fall_to [get_clocks tck]
 
 # tdo is launched on the falling edge of tck, as IEEE 1149.1 requires, so its
