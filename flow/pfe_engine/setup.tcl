@@ -115,10 +115,11 @@ set clock_layers         M4-M7
 # platform's default clock wire. The partitions' registers are brought to
 # at most 560 ps of insertion (late, SS), one delay stage of about 26 ps at
 # a time, and the top's registers are balanced to them. The port registers
-# then get branches of their own into the 565 to 595 ps window, 8 ps inside
-# its edges, once on the placement and again on extracted wires after the
-# first detailed route. Placed wires read the branches about 15 ps later
-# than extraction does.
+# then get branches of their own into 565 to 590 ps, the specification's
+# window of 565 to 595 ps less 5 ps below the insertion limit, aimed 5 ps
+# inside its edges on the placement and brought into it on extracted wires
+# after the first detailed route. Placed wires read the branches about 15 ps
+# later than extraction does.
 set clock_wire_layer     M5
 set trunk_cell           BUFx16f_ASAP7_75t_L
 set trunk_stages         4
@@ -133,11 +134,11 @@ set tree_max_skew        30
 set view_slew            30
 set insertion_target     560
 set insertion_limit      595
-set port_window          {565 595}
-set port_guard           8
+set port_window          {565 590}
+set port_guard           5
 set port_estimate_offset 15
 set port_rounds          8
-set port_route_rounds    5
+set port_route_rounds    8
 set port_group_size      8
 set port_delay_cell      BUFx4_ASAP7_75t_L
 set port_delay_sizes     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
@@ -155,11 +156,6 @@ set setup_margin         20
 # Sign-off reads hold at the header inputs about 15 ps worse than the flow,
 # with its own extraction and the minimum RC at FF.
 set hold_margin          25
-
-# The flow's timer derates the reference register's clock path apart at the
-# two ends of the core_rst_n to hdr_tready feed-through, and sign-off does
-# not: the flow read -6.0 ps of setup there (run E08) where sign-off read
-# +77.9 ps on a like path (run E04). Hold repair may pad that path.
 
 # ---------------------------------------------------------------- fill
 # A filler must match the implant of its neighbours, so fill and decap come

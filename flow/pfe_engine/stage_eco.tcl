@@ -15,11 +15,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The sign-off deck checks the corner-to-corner spacing of M3 (M3.S.6),
 # which the router's rules leave out. Each marker gets a blockage of its
 # box and reach on its layer, and the nets with a pin within reach are
-# routed again around it. The blockages go once the route is done.
+# routed again around it. The blockages go once the route is done. The list
+# belongs to the layout that this checkout builds: a marker of an earlier
+# layout (E10 had one at 149.454 269.212) finds no pin and stops the stage.
+# With no marker the routed database passes through unchanged.
 # run, layer, box (um)
-set markers {
-  {E10 M3 149.454 269.212 149.472 269.222}
-}
+set markers {}
 set marker_reach 0.3
 
 set block [ord::get_db_block]
@@ -60,6 +61,11 @@ foreach marker $markers {
 }
 
 # ---------------------------------------------------------------- route
+if {[llength $markers] == 0} {
+  puts "eco: no marker listed, the routed database is kept as it is"
+  save_stage 5_3_eco
+  return
+}
 global_route -start_incremental
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
