@@ -15,6 +15,9 @@ set insertion_limit [expr {[info exists ::env(FLAT_INSERTION_LIMIT)] ? $::env(FL
 set skew_limit      [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 100}]
 set port_window     [expr {[info exists ::env(FLAT_PORT_WINDOW)] ? $::env(FLAT_PORT_WINDOW) : {565 595}}]
 
+# The latest flop or macro keeps this much below the insertion limit at SS.
+set insertion_margin 5
+
 set corners     {SS FF}
 set partitions  {u_partition_0 u_partition_1 u_partition_2 u_partition_3
                  u_partition_4 u_partition_5 u_partition_6 u_partition_7}
@@ -217,6 +220,8 @@ lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
 verdict [expr {$missing == 0}] "unclocked sinks" $missing "0"
 verdict [expr {$latest <= $insertion_limit}] "insertion max (ps)" [format %.1f $latest] "<= $insertion_limit"
+verdict [expr {$insertion_limit - $latest >= $insertion_margin}] "insertion margin (ps)" \
+  [format %.1f [expr {$insertion_limit - $latest}]] ">= $insertion_margin"
 puts [format "     %-8s insertion min (ps) %.1f at %s, max at %s, %d sinks" \
   $mode $earliest $earliest_pin $latest_pin [llength $arrivals]]
 verdict [expr {$skew <= $skew_limit}] "skew (ps)" [format %.1f $skew] "<= $skew_limit"

@@ -501,6 +501,15 @@ the neighbours stays within the 30 ps that the sign-off clock check allows.
 The top's tree delays these branches into the window, later than its
 other registers. The flat timing script checks the window.
 
+The port registers are the latest sinks of the engine, so they set its
+insertion delay. Their branches are therefore aimed at 565 to 590 ps, so
+that the latest flop or macro keeps at least 5 ps below the 595 ps target
+at SS for the extraction differences between the flow and sign-off. The
+flow aims 5 ps inside that range on the placement, where estimated wires
+read the branches about 15 ps late, and brings every port register into
+it on extracted wires after the first detailed route. The flat timing
+script checks the 5 ps margin beside the 595 ps target.
+
 10 Port Budgets
 ===============
 
@@ -539,11 +548,14 @@ wires in both directions. With 33 ps of setup uncertainty, an input path
 from the west pins to the intake register at the spine has 633 ps, and the
 path from the merge registers to the east pins has 523 ps.
 
-``core_rst_n`` gates ``hdr_tready`` at the pin, which makes a combinational
-path from one port to the other. It has 1,111 - 445 - 445 - 33 = 188 ps, so
-the gate is placed at the west edge beside both pins.
+``core_rst_n`` feeds only the first register of the reset pipeline, placed
+at the west edge beside the pin, and ``hdr_tready`` is the output of a
+register. No path runs from one port to another, so chip integration times
+each engine port against its own register only.
 
-``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires.
+``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and
+so do the instruction and the run bit in Update-IR and Update-DR (their
+paths from the rising-edge shift registers get half a ``tck`` period).
 ``scan_out`` changes after the falling edge of ``shift_clk``, because every
 chain ends in the lockup latch of its tail segment. Both budgets therefore
 count from the falling edge. Counted from the rising edge they would leave
