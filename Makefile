@@ -264,20 +264,162 @@ pictures:
 	  > build/pfe_engine/logs/image_readme.log 2>&1
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with the scan chain
-# order, collected for chip integration.
-H := build/handoff
-handoff: partition-final engine-final engine-views
-	@mkdir -p $(H)/pfe_partition $(H)/pfe_engine
-	cp $(P)/6_final.gds $(P)/6_final.v $(P)/6_final.spef $(P)/pfe_partition.lef \
-	  $(P)/pfe_partition_slow.lib $(P)/pfe_partition_typical.lib $(P)/pfe_partition_fast.lib \
-	  $(P)/scan_chains.txt $(H)/pfe_partition/
-	cp constraints/pfe_partition/*.sdc $(H)/pfe_partition/
-	cp build/pfe_engine/6_final.gds build/pfe_engine/6_final.v build/pfe_engine/scan_chains.txt \
-	  $(H)/pfe_engine/
-	cp build/pfe_engine/6_final.spef build/pfe_engine/pfe_engine.lef build/pfe_engine/pfe_engine_slow.lib \
-	  build/pfe_engine/pfe_engine_typical.lib build/pfe_engine/pfe_engine_fast.lib $(H)/pfe_engine/
-	cp constraints/pfe_engine/*.sdc $(H)/pfe_engine/
+# GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of
+# both levels from their routed databases, the macros' views and a manifest.
+# A GDS is streamed here only where it is missing, and one older than its
+# routed DEF stops the hand-off, so that the hand-off carries the bytes that
+# sign-off judged.
+H          := build/handoff
+HW         := build/handoff_work
+STA        ?= sta
+H_LEVELS   := pfe_partition pfe_engine
+H_MODES    := func shift capture mbist
+H_SUFFIXES := slow typical fast
+H_MACROS   := fakeram_256x64 fakeregfile_128x64
+H_CELL_LIBS = $(foreach vt,$(VT_LIST), \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
+H_ENV_pfe_partition  = $(P_ENV)
+H_ENV_pfe_engine     = $(E_ENV)
+H_VIEWS_pfe_engine   = $(E_PART_LIBS)
+H_SCAN_pfe_engine    = $(H)/pfe_partition/pfe_partition.v build/pfe_partition/scan_chains.txt
+H_SCAN_ARGS_pfe_engine = --partition-netlist $(H)/pfe_partition/pfe_partition.v \
+                         --partition-chains build/pfe_partition/scan_chains.txt
+
+H_FILES := $(foreach level,$(H_LEVELS),$(addprefix $(H)/$(level)/$(level), \
+             .gds .lef .v _pg.v _scan_order.txt $(foreach suffix,$(H_SUFFIXES),_$(suffix).lib _$(suffix).spef) \
+             $(foreach mode,$(H_MODES),_$(mode).sdc))) \
+           $(foreach macro,$(H_MACROS),$(H)/macros/$(macro).lib $(H)/macros/$(macro).lef)
+
+# copy_view SOURCE, TARGET: copied only where the content differs
+define copy_view
+	@cmp -s $1 $2 || { install -D -m 644 $1 $2 && echo "handoff: $2"; }
+endef
+
+# handoff_level LEVEL
+define handoff_level
+$(H)/$1/$1.gds: FORCE $(if $(wildcard build/$1/6_final.gds),,build/$1/6_final.gds)
+	@test build/$1/6_final.gds -nt build/$1/6_final.def || \
+	  { echo "handoff: build/$1/6_final.gds is older than its routed DEF"; exit 1; }
+	$(call copy_view,build/$1/6_final.gds,$(H)/$1/$1.gds)
+
+$(H)/$1/$1.v: build/$1/6_final.v FORCE
+	$(call copy_view,build/$1/6_final.v,$(H)/$1/$1.v)
+
+$(H)/$1/$1.lef: build/$1/$1_slow.lib FORCE
+	$(call copy_view,build/$1/$1.lef,$(H)/$1/$1.lef)
+
+$(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).lib): $(H)/$1/$1_%.lib: build/$1/$1_%.lib FORCE
+	$(call copy_view,build/$1/$1_$$*.lib,$(H)/$1/$1_$$*.lib)
+
+# netlist with supply pins, from the routed database
+$(H)/$1/$1_pg.v: build/$1/6_final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(HW)/$1
+	$(call run_stage,$(HW)/$1/netlist.log, \
+	  $(H_ENV_$1) HANDOFF_DIR=$(H)/$1 $(PNR) flow/handoff/netlist.tcl)
+
+# parasitics, one file a corner, from the routed DEF
+$(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).spef) &: build/$1/6_final.def flow/handoff/parasitics.tcl
+	@mkdir -p $(HW)/$1
+	$(call run_stage,$(HW)/$1/parasitics.log, \
+	  $(H_ENV_$1) HANDOFF_DIR=$(H)/$1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/parasitics.tcl)
+
+# each mode's constraints as read on the routed database, then stand-alone
+$(HW)/$1/$1_%.raw.sdc: build/$1/6_final.odb $(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).spef) \
+                       constraints/$1/%.sdc constraints/$1/common.sdc flow/handoff/sdc.tcl $(H_VIEWS_$1)
+	@mkdir -p $(HW)/$1
+	$(call run_stage,$(HW)/$1/sdc_$$*.log, \
+	  $(H_ENV_$1) HANDOFF_DIR=$(H)/$1 HANDOFF_MODE=$$* HANDOFF_RAW_SDC=$$@ \
+	  HANDOFF_REFS=$(HW)/$1/$1_$$*.refs $(PNR) flow/handoff/sdc.tcl)
+
+$(H)/$1/$1_%.sdc: $(HW)/$1/$1_%.raw.sdc flow/handoff/finish_sdc.py
+	python3 flow/handoff/finish_sdc.py $$< $(HW)/$1/$1_$$*.refs $$@ $1 $$* constraints/$1/$$*.sdc
+
+# scan chain order, each link checked on the hand-off netlist
+$(H)/$1/$1_scan_order.txt: $(H)/$1/$1.v build/$1/6_final.odb flow/handoff/scan_order.py $(H_SCAN_$1)
+	python3 flow/handoff/scan_order.py --level $1 --netlist $(H)/$1/$1.v \
+	  --chains build/$1/scan_chains.txt $(H_SCAN_ARGS_$1) \
+	  --liberty $(H_CELL_LIBS) $(MACRO_LIBS) --out $$@
+endef
+
+$(foreach level,$(H_LEVELS),$(eval $(call handoff_level,$(level))))
+.SECONDARY: $(foreach level,$(H_LEVELS),$(foreach mode,$(H_MODES),$(HW)/$(level)/$(level)_$(mode).raw.sdc))
+
+# the kit's macro models: the SRAMs have a typical view only and no layout
+$(H)/macros/%.lib: $(ASAP7_LIB_DIR)/%.lib FORCE
+	$(call copy_view,$<,$@)
+
+$(H)/macros/%.lef: $(PLATFORM_DIR)/lef/%.lef FORCE
+	$(call copy_view,$<,$@)
+
+handoff: $(H_FILES)
+	@find $(H) -type f ! -name manifest.txt $(foreach file,$(H_FILES),! -path $(file)) \
+	  -print -delete | sed 's/^/handoff: removed /'
+	python3 flow/handoff/manifest.py $(H) $(H)/manifest.txt \
+	  $(foreach level,$(H_LEVELS),build/signoff/$(level)/report.json)
+
+# ---------------------------------------------------------------- hand-off check
+# The hand-off views read by a fresh timer, one session a level, mode and
+# corner: setup at SS and hold at FF. The check fails on a warning or an
+# error while reading, on an endpoint that check_setup names, and where a
+# level's worst slack differs from its figure in runs/signoff.csv by more
+# than the tolerance. The views are read as they stand and are no
+# prerequisites, so that the check never rebuilds them.
+HANDOFF_TOLERANCE_PS ?= 5
+HC := $(HW)/check
+HS := $(HW)/selftest
+
+# handoff_timing FOLDER, SDC_FOLDER, LEVELS, MODES
+define handoff_timing
+	@mkdir -p $1
+	@for level in $3; do for mode in $4; do for corner in SS FF; do \
+	  CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_VIEWS=$(H) \
+	  CHECK_SDC_DIR=$2 CHECK_REPORT=$1/$$level.$$mode.$$corner.setup \
+	  $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/handoff/check.tcl \
+	    > $1/$$level.$$mode.$$corner.log 2>&1 \
+	    || echo "handoff check: $$level $$mode $$corner ended with $$?"; \
+	done; done; done
+endef
+
+.PHONY: handoff-check handoff-check-selftest
+handoff-check:
+	@rm -rf $(HC)
+	$(call handoff_timing,$(HC),$(H),$(H_LEVELS),$(H_MODES))
+	@python3 flow/handoff/compare.py --dir $(HC) --runs runs/signoff.csv \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) --levels $(H_LEVELS) --modes $(H_MODES) \
+	  --summary $(HC)/summary.txt
+
+# ---------------------------------------------------------------- bad input
+# The engine's func constraints without the tck clock must fail the timing
+# check, and a partition chain file with two flops swapped must fail the
+# scan order's check on the netlist.
+handoff-check-selftest:
+	@rm -rf $(HS) && mkdir -p $(HS)/sdc/pfe_engine
+	@grep -v '^create_clock -name tck ' $(H)/pfe_engine/pfe_engine_func.sdc \
+	  > $(HS)/sdc/pfe_engine/pfe_engine_func.sdc
+	$(call handoff_timing,$(HS)/timing,$(HS)/sdc,pfe_engine,func)
+	@status=0; python3 flow/handoff/compare.py --dir $(HS)/timing --runs runs/signoff.csv \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) --levels pfe_engine --modes func \
+	  > $(HS)/timing.txt || status=$$?; \
+	grep -E '^FAIL' $(HS)/timing.txt; \
+	if [ $$status -ne 1 ]; then echo "selftest: the timing check ended with $$status without tck, not 1"; exit 1; fi; \
+	grep -q "^FAIL pfe_engine func .*clock 'tck' not found" $(HS)/timing.txt \
+	  || { echo "selftest: no FAIL line for the missing clock"; exit 1; }
+	@awk '{ row[NR] = $$0 } $$1 == 3 && $$2 == 10 { first = NR } $$1 == 3 && $$2 == 11 { second = NR } \
+	  END { for (i = 1; i <= NR; i++) { \
+	    if (i == first) { $$0 = row[second]; $$2 = 10 } else if (i == second) { $$0 = row[first]; $$2 = 11 } \
+	    else { $$0 = row[i] } print } }' build/pfe_partition/scan_chains.txt > $(HS)/scan_chains.txt
+	@status=0; python3 flow/handoff/scan_order.py --level pfe_partition \
+	  --netlist $(H)/pfe_partition/pfe_partition.v --chains $(HS)/scan_chains.txt \
+	  --liberty $(H_CELL_LIBS) $(MACRO_LIBS) --out $(HS)/scan_order.txt 2> $(HS)/scan.txt || status=$$?; \
+	cat $(HS)/scan.txt; \
+	if [ $$status -ne 1 ]; then echo "selftest: the scan order check ended with $$status on swapped flops, not 1"; exit 1; fi
+	@echo "selftest: both checks failed on their bad inputs as expected"
 
 # ---------------------------------------------------------------- housekeeping
 # The top's rules bring engine-clean.

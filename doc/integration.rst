@@ -1,179 +1,465 @@
 .. ===========================================================================
-.. integration.rst : notes for placing the engine in the chip
+.. integration.rst : datasheet for placing the engine in the chip
 .. ===========================================================================
 
 =====================================
-Stirling-PFE Integration Notes
+Stirling-PFE Integration Datasheet
 =====================================
 
 1 Engine
 ========
 
 Stirling-PFE (``pfe_engine``) is the packet-filter engine of the 400GbE
-capture chip, placed once per port. It takes one 64-byte header per cycle
-from the parser and returns one 32-bit verdict record per packet to the
-packet buffer, out of order, at 900 MHz in ASAP7. The engine is a hard block
-of 288.6 x 398.5 um that contains eight copies of one hardened walker
-partition and 64 SRAM macros. The ports and their rules are given in the
-Stirling-PFE Interface Specification, and the structure, clocking and
-budgets in the Stirling-PFE Specification.
+capture chip, placed once per port. It takes one 64-byte header per
+``core_clk`` cycle from the parser and returns one 32-bit verdict record per
+packet to the packet buffer, out of order, at 900 MHz in ASAP7. The engine
+is a hard block that contains eight instances of one hardened walker
+partition (``pfe_partition``) and 64 SRAM macros. The ports and their rules
+are given in the Stirling-PFE Interface Specification, and the structure,
+clocking and budgets in the Stirling-PFE Specification.
 
-2 Views
-=======
+Each figure of this datasheet names the run that measured it
+(Stirling-PFE Runs, section 1). The partition was signed off in run P06 and
+rebuilt unchanged in run R01, and the engine was signed off in run E11. These runs were built
+before the engine reset and the TAP update edge took the form described in
+sections 5 and 6, so their figures stand for the earlier form until a new
+sign-off run replaces them. Figures that rest on the SRAMs' typical-only
+model are marked as estimates (section 10).
 
-The engine is handed over as the views listed below.
+The main figures of the engine are listed below.
 
-=========================== ====================================================
-View                        Contents
-=========================== ====================================================
-GDS                         merged layout of the engine and its partitions
-LEF                         outline, pins and obstructions of the engine
-Liberty                     timing model of the engine, one per corner (SS, TT
-                            and FF), each written in a session of its own
-Netlist                     gate-level Verilog of the top and the partition,
-                            with scan stitched
-SPEF                        parasitics of the top and the partition, from the
-                            kit's one set of extraction rules
-SDC                         constraints per mode (``func``, ``shift``,
-                            ``capture``, ``mbist``)
-Scan chain order            cells of the 16 chains, from ``scan_in`` to
-                            ``scan_out``
-Memory-test results         simulation of the final netlist through the TAP,
-                            with good and faulty macros
-Chain test results          shift simulation of every chain and stuck-cell
-                            location
-=========================== ====================================================
+================================= ========================== =========
+Figure                            Value                      Run
+================================= ========================== =========
+Clock                             900 MHz (1.111 ns)
+Outline                           288.6 x 400.7 um           E11
+Partition outline                 134.3 x 90.2 um            P06
+Cells, engine with partitions     92,862                     E11
+Setup slack at SS, all modes      +64.2 ps                   E11
+Hold slack at FF, all modes       +5.8 ps                    E11
+Insertion delay at SS             594.1 ps, limit 595 ps     E11
+Power at the workload             181.7 mW, estimate         E11
+================================= ========================== =========
 
-``make handoff`` collects these views under ``build/handoff``. The SDC files
-count the port budgets from the mean clock arrival at the registers with
-``at_mean_arrival``, which they read from the sign-off command's
-``/opt/signoff/sdc.tcl``; a chip flow without that file needs the reference
-register given by name.
+2 Pins and Layers
+=================
 
-The SRAM macros have a typical-only Liberty model. Macro timing in the
-engine's Liberty carries a 10% derate and is an estimate.
+All signal pins lie on three edges of the outline. The table below gives
+each group with its edge, layer and position, in um from the engine's
+lower-left corner (LEF of run E11).
 
-3 Clocks and Latency
-====================
+=========== ====== ===== ===== ================== ===============================
+Group       Edge   Layer Count Position           Pins
+=========== ====== ===== ===== ================== ===============================
+Header      west   M4    403   y 1.5 to 398.9     ``hdr_tdata``, ``hdr_tuser``,
+                                                  ``hdr_tvalid``, ``hdr_tready``
+Header      west   M6    128   y 296.1 to 304.2   part of ``hdr_tdata``
+Reset       west   M4    1     y 199.7            ``core_rst_n``, beside
+                                                  ``hdr_tready``
+Verdict     east   M4    34    y 198.1 to 199.7   ``vrd_tvalid``, ``vrd_tready``,
+                                                  ``vrd_tdata``
+Clock       south  M5    1     x 144.3            ``core_clk``, on the spine axis
+TAP         south  M5    5     x 141.6 to 143.2   ``tck``, ``tms``, ``tdi``,
+                                                  ``tdo``, ``trst_n``
+Scan        south  M5    33    x 139.8 to 148.7   ``scan_in``, ``scan_out``,
+                                                  ``scan_en``
+Test        south  M5    1     x 143.9            ``test_mode``
+Supply      over   M9    --    under the bumps    ``VDD``, ``VSS`` straps
+                                                  (section 9)
+=========== ====== ===== ===== ================== ===============================
 
-The engine has one clock pin for ``core_clk`` (900 MHz), which also carries
-``shift_clk`` (100 MHz) in scan shift, and a ``tck`` pin (50 MHz,
-asynchronous). The chip's clock controller selects the shift clock and gives
-the two at-speed pulses of launch-on-capture on the same pin.
+The header pins run in five bands, the south margin, the three channels of
+the west column and the north margin, so that each group reaches the intake
+register at the spine in its own band. The verdict pins leave through the
+middle channel of the east column.
 
-The MAC and the packet buffer must be built to the engine's insertion delay
-of 595 ps at SS. The engine's port registers are clocked within a window
-just below that figure, so the port budgets hold against neighbours built to
-it. The targets and the window are given in the Stirling-PFE Specification,
-section 9.
+The partitions route signals and supply on M1 to M6. The top routes signals
+on M1 to M7 and its supply grid on M8 and M9. No metal layer is left free
+above the engine, and chip wiring must route around its outline.
 
-4 Ports and Pin Sides
-=====================
+3 Clocks
+========
 
-The pins are grouped by interface on the edges below. The budgets are given
-in the Stirling-PFE Specification, section 10.
+The engine has two clock pins. ``core_clk`` carries the 900 MHz engine
+clock, and in scan shift the 100 MHz ``shift_clk`` on the same pin. ``tck``
+carries the 50 MHz test clock, asynchronous to ``core_clk``. The mode is set
+by the clock on the ``core_clk`` pin and the two test inputs, as listed
+below.
 
-========================= ========================= ===========================
-Interface                 Edge                      Neighbour
-========================= ========================= ===========================
-Header intake (``hdr_*``) west, in the channel rows parser, abutting
-``core_rst_n``            west, beside              chip reset controller
-                          ``hdr_tready``
-Verdict (``vrd_*``)       east, middle channel of   packet buffer, across the
-                          the east column           spine
-TAP                       south, at the spine       chip TAP controller
-Scan                      south, at the spine       chip scan controller
-``core_clk``              south, on the spine axis  chip clock controller
-========================= ========================= ===========================
+=========== ============== =========== ============= ===========================
+Mode        Clock on pin   ``scan_en`` ``test_mode`` Use
+=========== ============== =========== ============= ===========================
+``func``    ``core_clk``   0           0             traffic
+``shift``   ``shift_clk``  1           1             scan load and unload
+``capture`` ``core_clk``   0           1             launch and capture pulses
+``mbist``   ``core_clk``   0           0             memory test through the TAP
+=========== ============== =========== ============= ===========================
 
-``hdr_tready`` falls in the same cycle as ``core_rst_n``, through a gate at
-the pin. The parser must take ``hdr_tready`` from the engine pin and not
-from a copy of the reset.
+``core_clk`` enters at the south end of the spine and runs up a trunk to
+the centre of the engine, then out to the eight partition clock pins and the
+top's registers. ``tck`` has a small separate tree at the south edge. The
+chip's clock controller selects the shift clock and gives the two at-speed
+pulses of launch-on-capture on the same pin (section 8).
 
-5 Reset Use
-===========
+The clock figures at SS are listed below.
 
-``core_rst_n`` is active low and synchronous to ``core_clk``. It should come
-from a ``core_clk`` register of the chip's reset controller near the west
-edge. One cycle is enough. The engine accepts headers again a few cycles
-after the reset ends, and the Stirling-PFE Interface Specification, section
-8.1, gives the exact edges.
+=============================================== ==================== ======
+Figure                                          Value                Run
+=============================================== ==================== ======
+Insertion delay, pin to flops and macros        594.1 ps             E11
+Skew, engine-wide                               84.7 ps              E11
+Insertion at the port registers                 569.3 to 594.1 ps    E11
+=============================================== ==================== ======
 
-``trst_n`` resets the TAP asynchronously and must be released on ``tck``,
-with a length of at least one ``tck`` period. It can be tied to the chip's
-TAP reset. At power-up both resets must be applied, ``core_rst_n`` while
-``core_clk`` runs. A core reset discards walks in flight and records not yet
-taken, and clears the diagram-valid bit. The diagram must then be loaded
-again before packets receive real verdicts.
+The port registers are the ``core_rst_n`` pin register, the intake
+register, the ``hdr_tready`` register and the verdict output registers.
+Their branches are delayed into a window of 565 to 595 ps at SS, because
+the MAC and the packet buffer are built to the engine's insertion target of
+595 ps (Stirling-PFE Specification, section 9.3). The budgets of section 4
+assume neighbours built to that target. A neighbour whose registers are
+clocked later than the engine's port registers loses the difference on the
+paths that it launches and gains it on those that it captures.
+
+4 Port Budgets
+==============
+
+Each budget is the share of the cycle that the neighbour takes outside the
+engine, counted from the mean clock arrival at the engine's registers. The
+budgets below are those of the Stirling-PFE Specification, section 10.
+
+============================== ============== ======== ======== ======================
+Ports                          Clock          Input    Output   Neighbour
+============================== ============== ======== ======== ======================
+``hdr_*``                      ``core_clk``   445 ps   445 ps   parser, abutting
+``vrd_*``                      ``core_clk``   555 ps   555 ps   packet buffer, across
+                                                                the spine
+``core_rst_n``                 ``core_clk``   445 ps            reset register beside
+                                                                the parser
+``tms``, ``tdi``, ``trst_n``   ``tck`` rise   10 ns             chip TAP controller
+``tdo``                        ``tck`` fall            10 ns    chip TAP controller
+``scan_in``, ``scan_en``       ``shift_clk``  5 ns              chip scan controller
+``scan_out``                   ``shift_clk``           5 ns     chip scan controller
+                               fall
+``test_mode``                  constant                         chip test controller
+============================== ============== ======== ======== ======================
+
+The header budget applies to ``hdr_tready`` as an output and the verdict
+budget to ``vrd_tready`` as an input, because each neighbour uses the same
+wires in both directions. The budgets assume a driver of the strength of
+the kit's ``BUFx4_ASAP7_75t_L`` on each input and a load of 4 fF on each
+output. ``scan_en`` is timed only in the ``shift`` mode and is a constant 0
+in the other modes. ``tdo`` and ``scan_out`` change after the falling edge
+of their clock, and their budgets count from that edge.
+
+``core_rst_n`` feeds only the first register of the reset pipeline, placed
+at the west edge beside the pin, and ``hdr_tready`` is the output of a
+register. No path runs from one engine port to another, and each port is
+timed against its own register only.
+
+5 Resets
+========
+
+``core_rst_n`` is active low and is sampled on the rising edge of
+``core_clk`` by a single register at the pin. It should come from a
+``core_clk`` register of the chip's reset controller near the west edge.
+Its minimum length is one ``core_clk`` cycle, that is one rising edge at
+which it is sampled 0. It reaches each register of the engine with a reset
+through three register stages, and all of them enter and leave reset on
+the same edge. If ``core_rst_n`` is first sampled 0 at edge ``E`` and stays 0
+for ``N`` edges, the registers are reset at edges ``E+3`` to ``E+N+2``.
+
+The header port behaves as in the table below (Stirling-PFE Interface
+Specification, section 8.1).
+
+===================== ============== ==========================================
+Edges                 ``hdr_tready`` A beat offered there
+===================== ============== ==========================================
+``E``, ``E+1``        0 or 1         may be accepted, and is then discarded
+``E+2`` to ``E+N+3``  0              is not accepted
+``E+N+4``             1              is accepted
+===================== ============== ==========================================
+
+A beat accepted at ``E`` or ``E+1`` is discarded without a verdict, and a
+configuration beat accepted there writes no node. A core reset also
+discards walks in flight and records not yet transferred, and clears the
+diagram-valid bit, so the diagram must be loaded again before packets
+receive real verdicts. A record transferred on the verdict port at edges
+``E`` to ``E+3`` is complete and correct.
+
+``trst_n`` resets the TAP and its ``tck`` registers asynchronously and must
+be released synchronously to ``tck``. Its minimum length is one ``tck``
+period. A TAP reset alone stops a memory test in progress and leaves
+traffic alone. The two resets may overlap in any way (Stirling-PFE
+Interface Specification, sections 8.2 and 8.3). At power-up both must be
+applied, ``core_rst_n`` while ``core_clk`` runs.
 
 6 TAP
 =====
 
-The engine's TAP follows the IEEE 1149.1 state machine with a 4-bit
-instruction register. It offers IDCODE, BYPASS and a memory-test
-instruction, whose codes and data registers are given in the Stirling-PFE
-Interface Specification, section 7.1. The IDCODE's manufacturer identity is
-set to the chip's code at integration. The engine has no boundary-scan
-register and no EXTEST or SAMPLE/PRELOAD instruction, because it has no chip
-pins. These stay with the chip's TAP controller.
+The engine's TAP follows IEEE Standard for Test Access Port and
+Boundary-Scan Architecture, IEEE Std 1149.1, with a 4-bit instruction
+register that captures 4'b0101. Test-Logic-Reset, entered by ``trst_n`` or
+by five ``tck`` cycles with ``tms`` = 1, selects IDCODE. A shifted
+instruction takes effect on the falling edge of ``tck`` in Update-IR, and
+the run bit on the falling edge in Update-DR, where the standard places the
+update. The instructions are listed below.
 
-The engines can be placed in series on the chip's TAP path, sharing ``tck``,
-``tms`` and ``trst_n``. Each engine then adds 4 bits to the instruction
-path, and one bit to the data path in BYPASS. Where the chip must show a
-single compliant TAP at its pins, the engines sit behind a selection
-register of the chip's controller that switches one engine's TAP into the
-path at a time.
+=============== ========= ====================================================
+Instruction     Code      Data register
+=============== ========= ====================================================
+IDCODE          4'b0010   32 bits, 32'h1504_6001 by default
+MBIST           4'b1000   66 bits: run (bit 0), done (bit 1), fail[63:0]
+                          (bits 65:2), with fail[8p + m] for macro m of
+                          partition p
+BYPASS          4'b1111   1 bit, also selected by every unlisted code
+=============== ========= ====================================================
 
-``tdo`` is driven at all times, not tri-stated. It is 0 outside Shift-IR and
-Shift-DR and changes on the falling edge of ``tck``. It can drive the next
-TAP's ``tdi`` directly, but it must not share a wire with another ``tdo``.
-The output enable of the chip's ``tdo`` pad comes from the chip's TAP
-controller. The instruction register and the run bit take their new values
-on the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a
-period later than IEEE 1149.1 places the update. A chip controller that
-relies on the falling-edge update must allow for it.
+The IDCODE fields are parameters of ``pfe_engine``, listed below with their
+defaults.
 
-A memory test drains the engine first, and the packet buffer must keep
-taking records until the drain is complete. ``test_mode`` must be 0 during
-the test. March C- overwrites the node banks, so the diagram must be
-reloaded after the test.
+=========== ====================== ========= ===========================
+Bits        Field                  Default   Parameter
+=========== ====================== ========= ===========================
+31:28       version                4'h1      ``IDCODE_VERSION``
+27:12       part number            16'h5046  ``IDCODE_PART``
+11:1        manufacturer identity  11'h000   ``IDCODE_MANUFACTURER``
+0           fixed                  1
+=========== ====================== ========= ===========================
 
-7 Scan
+Chip integration sets ``IDCODE_MANUFACTURER`` to the chip maker's
+identity code before the engine is built for the chip. The default 11'h000
+is a placeholder and not a manufacturer's code.
+
+The engine has no boundary-scan register and no EXTEST or SAMPLE/PRELOAD
+instruction, because it has no chip pins. These stay with the chip's TAP
+controller. The engines can be placed in series on the chip's TAP path,
+sharing ``tck``, ``tms`` and ``trst_n``, and each adds 4 bits to the
+instruction path and 1 bit to the data path in BYPASS. Where the chip must
+show a single compliant TAP at its pins, the engines sit behind a selection
+register of the chip's controller.
+
+``tdo`` is driven at all times, is 0 outside Shift-IR and Shift-DR and
+changes on the falling edge of ``tck``. It can drive the next TAP's ``tdi``
+directly but must not share a wire with another ``tdo``. The output enable
+of the chip's ``tdo`` pad comes from the chip's TAP controller.
+
+7 Memory Test
+=============
+
+A memory test runs March C- in all partitions at once, on the eight
+macros of each in parallel, with 10 operations on each of 256 rows. ``test_mode`` must be 0 during the test, and the packet
+buffer must keep taking records, because the engine drains its walks before
+the test starts. The steps of one test from a TAP reset to the read of the
+result are listed below, with ``tck`` at 50 MHz (Stirling-PFE Specification,
+section 7).
+
+========================================= ======= ================ ===========
+Step                                      tck     ``core_clk``     Notes
+========================================= ======= ================ ===========
+IR scan to MBIST                          11      198
+DR scan writing run = 1 (66 bits)         71      1,278
+Run synchronizer                                  3
+Drain and idle check                              4 to 260         note 1
+March C-, 10 operations x 256 rows                2,560
+Last compare and fail bits                        4
+Done delay                                        64
+Done synchronizer into ``tck``            3       54
+DR scan reading done and fail bits        71      1,278
+Total                                             about 5,440 to
+                                                  5,700
+========================================= ======= ================ ===========
+
+Note 1: 4 cycles from an idle engine, and up to about 260 with 20-node walks
+in flight and ``vrd_tready`` held at 1.
+
+From an idle engine, done reads 1 at every Capture-DR that follows the
+Update-DR writing run = 1 by at least 2,635 ``core_clk`` cycles and 3 ``tck``
+periods. The fail bits are static once done reads 1, and a fail bit of 1
+means failed or not yet passed. The measured figures are listed below. The
+specification's limit for the second is 40,000 cycles.
+
+============================================ ============= ======================
+Figure                                       Value         Run
+============================================ ============= ======================
+Update-DR writing run = 1 to done, idle      2,990 ns      E11, bench
+Update-DR to reading done, final netlist     3,897 cycles  R01, gate-level bench
+============================================ ============= ======================
+
+Writing run = 0 ends the test and lets headers in again. March C-
+overwrites every node and the diagram-valid bit stays 0, so the diagram
+must be reloaded after the test.
+
+8 Scan
 ======
 
-The engine has 16 scan chains, each running from ``scan_in[i]`` through the
-top and all eight partitions to ``scan_out[i]``. Each chain has about 2,400
-cells by estimate, and the scan chain order file gives the exact lengths.
-The chains shift at 100 MHz on the ``core_clk`` pin with ``scan_en`` = 1,
-and ``test_mode`` is 1 in shift and capture. ``scan_en`` is buffered inside
-the engine. The two engines of the chip give 32 chains, which the chip's
-scan controller connects as it needs.
+Scan is muxed-D in 16 chains. Chain ``i`` runs from ``scan_in[i]`` through
+a head segment of top flops, the partitions ``u_partition_0`` to
+``u_partition_7`` in that order and a tail segment of top flops to
+``scan_out[i]``. Each segment ends in a lockup latch. The chains and their
+use are summarized below.
 
-Every chain ends in a lockup latch, so ``scan_out`` changes after the
-falling edge of ``shift_clk``, and a chip flop after ``scan_out`` needs no
-lockup latch. The first cell after ``scan_in`` is a flop, so a chip flop
-that drives ``scan_in`` from another clock branch needs a lockup latch.
+============================= ===============================================
+Item                          Value
+============================= ===============================================
+Ports                         ``scan_in[15:0]``, ``scan_out[15:0]``,
+                              ``scan_en``, ``test_mode``
+Chain length (run E11)        1,447 to 1,457 flops and 10 lockup latches
+Shift clock                   100 MHz on the ``core_clk`` pin
+Load or unload                1,457 shift cycles, 14.6 us
+Shift                         ``scan_en`` = 1, ``test_mode`` = 1
+Capture                       ``scan_en`` = 0, ``test_mode`` = 1
+============================= ===============================================
 
-8 Power
+All flops capture on the rising edge of the clock at the engine pin, and
+all lockup latches are open while that clock is low. ``scan_out`` therefore
+changes after the falling edge of ``shift_clk``, and a chip flop after
+``scan_out`` needs no lockup latch. The first cell after ``scan_in`` is a
+flop, so a chip flop that drives ``scan_in`` from another clock branch needs
+a lockup latch. Each flop shifts out of its inverted output, and the data
+inverts at each flop. ``scan_en`` is buffered inside the engine. With
+``test_mode`` = 1 and ``scan_en`` = 1 all macro accesses are blocked, and a
+shift never writes a macro. ``test_mode`` = 1 also blocks the memory-test
+request.
+
+Transition faults are tested by launch-on-capture, the broadside method
+described in Yumoto, Control point insertion for test pattern reduction of
+transition faults, slides 10 to 14, test method for transition faults
+(broadside method). A pattern is shifted in with ``shift_clk``, ``scan_en`` falls, and
+``core_clk`` gives two pulses 1.111 ns apart. The first launches the
+transition from the circuit's response and the second captures it.
+``scan_en`` changes only at shift speed, at least one ``shift_clk`` period
+before the next edge, so it is not timed at 900 MHz. The ``capture`` mode
+of the constraints times these paths.
+
+The two engines of the chip give 32 chains, which the chip's scan
+controller connects as it needs.
+
+9 Power
 =======
 
-The engine takes its supply only through bumps over its outline, on a
-50 um grid with VDD and VSS alternating. Each bump lands on the engine's M9
-straps, and the chip's bump map must keep these positions. The engine's
-static drop is counted from the bumps to the cells and held to the limit and
-shares of the Stirling-PFE Specification, section 12. The package and the
-chip's supply network up to the bumps are outside it.
+The power at the workload (back-to-back 64-byte packets on 20-node paths)
+and the static drop are listed below by level. The power takes each macro
+at the specification's figure (2.2 mW a node bank, 1.4 mW a header copy),
+so it is an estimate.
 
-9 Layers
-========
+=============== ================== ============= =========================== =====
+Level           Power at workload  Static drop   Drop limit at workload      Run
+                                                 (at 1.25 x workload)
+=============== ================== ============= =========================== =====
+Partition       21.0 mW, estimate  0.192%        0.4% (0.5%)                 P06
+Top             --                 1.56%         2.0% (2.5%)                 E11
+Engine          181.7 mW, estimate --            2.4% (3.0%)                 E11
+=============== ================== ============= =========================== =====
 
-The partitions route on M1 to M6, and the top routes signals on M1 to M7 and
-its power grid on M8 and M9. No metal layer is left free above the engine,
-so chip wiring must route around its outline.
+The drop limit of 3% per rail at 1.25 times the workload power is shared
+between the levels as the table shows (Stirling-PFE Specification,
+section 12). The drop is counted from the bumps to the cells. The package
+and the chip's supply network up to the bumps are outside this budget.
 
-10 Status
-=========
+The engine takes its supply only through bumps over its outline, on the
+grid below. Each bump lands on the engine's M9 straps under a pad of 16 um,
+and the chip's bump map must keep these positions.
 
-The engine is not yet signed off. The runs table and the sign-off pending
-list give the current state. Figures that rest on the typical-only SRAM
-model are estimates.
+=================== ===========================================================
+Item                Value
+=================== ===========================================================
+Pitch               50 um in both directions
+Columns             6, at x = 21.8 + 50k um (k = 0 to 5)
+Rows                9, at y = 0.3 + 50j um (j = 0 to 8)
+Nets                27 ``VDD`` and 27 ``VSS``, alternating in both directions,
+                    with ``VDD`` at x = 21.8, y = 0.3
+=================== ===========================================================
+
+10 Macro Models
+===============
+
+The SRAM macros (``fakeram_256x64`` node banks and ``fakeregfile_128x64``
+header copies) have a typical-only Liberty model. The constraints derate
+their own delays by 10% early and late, twice the derate of the cells.
+Slacks through a macro are estimates. The partition's worst setup path ends
+at a node bank, which makes its setup slack (+190.7 ps at SS, run P06) an
+estimate.
+
+The kit's macro models charge a placeholder energy on each clock edge,
+which would roughly triple the macros' power. Power and drop analysis take
+the per-macro figures of section 9 instead. The macros have no layout in
+the kit. The GDS leaves their cells empty, and their LEF gives the outline,
+pins and obstructions.
+
+11 Hand-off Views
+=================
+
+``make handoff`` writes the views of both levels to ``build/handoff`` from
+their routed databases. It takes each level's GDS as it stands and stops
+where a GDS is older than its routed DEF. The files are listed below, for
+``LEVEL`` = ``pfe_engine`` and ``pfe_partition``.
+
+=================================== ===========================================
+File                                Content
+=================================== ===========================================
+``LEVEL/LEVEL.gds``                 layout, the engine's merged with the
+                                    partitions'
+``LEVEL/LEVEL.lef``                 outline, pins and obstructions
+``LEVEL/LEVEL_CORNER.lib``          timing model at SS, TT and FF (``CORNER``
+                                    is ``slow``, ``typical`` or ``fast``),
+                                    each written in a session of its own
+``LEVEL/LEVEL.v``                   gate-level netlist, in which the engine
+                                    instantiates ``pfe_partition``
+``LEVEL/LEVEL_pg.v``                netlist with supply pins for LVS, fill
+                                    cells left out
+``LEVEL/LEVEL_CORNER.spef``         parasitics of each corner
+``LEVEL/LEVEL_MODE.sdc``            stand-alone constraints of each mode
+                                    (``func``, ``shift``, ``capture``,
+                                    ``mbist``)
+``LEVEL/LEVEL_scan_order.txt``      scan chain order
+``macros/``                         the kit's Liberty and LEF of both macros
+``manifest.txt``                    commit, whether the tree was clean, and
+                                    the sha256 of every file
+=================================== ===========================================
+
+The engine's timing model contains the partitions, and a chip timed with
+the engine as a block needs only the engine's views. For timing through the
+hierarchy, the partition's netlist and parasitics are linked in under each
+``u_partition_N`` instance of the engine's netlist. The
+manifest states whether each level's GDS equals the one that the level's
+last sign-off run judged.
+
+The SPEF files are extracted from the routed DEF with the kit's rules and
+the flow's via resistances, as sign-off extracts them. ASAP7 has one set of
+rules, and the three files of a level hold the same parasitics.
+
+Each SDC stands alone. It sources no file, computes nothing while it is
+read, and gives the clocks with propagated latency, the case analysis of the
+mode, the derates, loads and drivers, the port budgets and the exceptions,
+each exception with its reason as a comment. Times are in ps and
+capacitances in fF. A port budget counts from the clock arrival at a
+reference register, written as ``-reference_pin``, which is the register
+nearest the mean arrival over the level's own registers. The header of each
+SDC names that register and its arrival at SS, TT and FF. For the engine it
+is ``u_spine.bc_data[437]$_DFF_P_``, at 532.5 ps at SS on the layout of run
+E11.
+
+The scan chain order file gives one line per cell from ``scan_in[i]`` to
+``scan_out[i]``, with the chain, the position (0 next to ``scan_in``), the
+instance with its full path through the partitions, the cell, the kind
+(flop or latch) and the clock (the capture edge of a flop, the open phase of
+a lockup latch). Its header lines describe the columns and state how many
+links of the chains were checked on the netlist.
+
+``make handoff-check`` reads the views in a fresh timer, one session for
+each level and mode at SS and at FF, with the cell Liberty of the kit and the macro
+and partition views of the hand-off. It fails on any warning or error while
+the views are read, on any endpoint that ``check_setup`` names, and where a
+level's worst setup slack at SS or hold slack at FF differs by more than
+5 ps from its sign-off figure. On the views of runs R01 and E11 both levels
+read their sign-off figures to within 0.4 ps.
+
+12 References
+=============
+
+1. IEEE Standard for Test Access Port and Boundary-Scan Architecture,
+   IEEE Std 1149.1.
+2. Yumoto, Control point insertion for test pattern reduction of transition
+   faults, master's thesis presentation, Graduate School of Industrial
+   Technology, Nihon University, 2010 (in Japanese). Slides 10 to 14, test
+   method for transition faults (broadside method).
