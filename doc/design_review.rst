@@ -218,3 +218,67 @@ the top's first whole sign-off run.
        (Interface Specification, section 5.2).
      - reconfiguration run
      - passes (bench run config)
+
+3 Closure Findings
+==================
+
+The first sign-off of both levels left four items that the later closure
+work took up. Each is listed below in the same form as section 2, with the
+result of its covering check on the layouts of runs P07 and E13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The partition outline of 134.3 x 90.2 um reached 51.9% when routed
+       (run P06) against the specification's 54%, which spends about 450
+       um2 of every partition and 3,600 um2 of the engine on empty rows.
+     - moderate
+     - The outline is taken from the measured areas of run P06 (131.5 x
+       88.56 um, Specification, section 11.1), and the floorplan check
+       holds routed utilization to 54% +/- 1 point, failing an outline
+       that is too large as well as one that is too small.
+     - floorplan check on the routed partition, its bad inputs (too full,
+       too sparse, the P06 database)
+     - passes (54.5% routed, run P07)
+   * - C2
+     - ``core_rst_n`` gated ``hdr_tready`` at the pin. The 188-ps
+       port-to-port path failed flat timing by 8.1 ps at SS (runs E09 and
+       E11), and chip integration would have to time it across the parser.
+     - serious
+     - ``core_rst_n`` feeds only the pin register and ``hdr_tready`` is a
+       register output, closed from the registered reset stages. Beats
+       offered at the first two edges of a reset may be taken and are
+       discarded, and the intake's head is hidden from dispatch while the
+       reset travels, so that no such beat writes a node bank (Interface
+       Specification, sections 3.1 and 8.1).
+     - flat timing in every mode, bench runs of each reset alone and
+       together, at minimum length and in mid-traffic
+     - flat timing passes (setup +65.2 ps at SS, run E13)
+   * - C3
+     - The TAP updated the instruction and the run bit on the rising
+       ``tck`` edge that leaves Update-IR and Update-DR. A chip TAP
+       controller or tester that follows IEEE Std 1149.1 expects them at
+       the falling edge in those states.
+     - moderate
+     - The instruction and run registers move to the falling edge, also in
+       Test-Logic-Reset, and their ``trst_n`` recovery exception carries
+       the proof (Interface Specification, section 7.1).
+     - bench check that the run bit acts at the falling edge in Update-DR
+     - see the bench record
+   * - C4
+     - The latest port register sat at 594.1 ps against the 595-ps
+       insertion limit (run E11), with no room for the extraction
+       differences between the flow and sign-off.
+     - moderate
+     - Port-register branches are aimed at 565 to 590 ps, and the flat
+       timing script checks a 5-ps margin (Specification, section 9.3).
+     - flat timing of insertion and the port window
+     - passes (584.8 ps, margin 10.2 ps, run E13)
