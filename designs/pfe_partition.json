@@ -63,7 +63,7 @@
       "+test=engine_reset",
       "+test=tap_reset",
       "+test=mbist",
-      "+test=mbist_reset"
+      "+test=mbist_reset +ram_fault=u_partition_0.g_lane[2].u_node_bank.u_macro,200,37,1"
     ],
     "timescale": "1ns/1ps"
   },

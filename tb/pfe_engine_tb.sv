@@ -180,6 +180,7 @@ module pfe_engine_tb;
 
   // cyclic walks and the packets that pass them
   int         cyclic_outstanding = 0;
+  int         probes_outstanding = 0;
   longint     cyclic_accepted = 0;
   longint     passed_cyclic = 0;
 
@@ -257,6 +258,8 @@ module pfe_engine_tb;
         cyclic_outstanding++;
         cyclic_accepted = cycle;
       end
+      if (item.tag == TAG_PROBE)
+        probes_outstanding++;
     end
   endfunction
 
@@ -286,6 +289,8 @@ module pfe_engine_tb;
     end
     if (latency > tag_latency_worst[entry.tag])
       tag_latency_worst[entry.tag] = latency;
+    if (entry.tag == TAG_PROBE)
+      probes_outstanding--;
     if (entry.tag == TAG_CYCLIC)
       cyclic_outstanding--;
     else if (cyclic_outstanding > 0 && entry.accepted > cyclic_accepted)
@@ -323,9 +328,25 @@ module pfe_engine_tb;
     foreach (pending[handle]) begin
       if (pending[handle].tag == TAG_CYCLIC)
         cyclic_outstanding--;
+      if (pending[handle].tag == TAG_PROBE)
+        probes_outstanding--;
       discarded[handle] = reset_edge;
     end
     pending.delete();
+  endfunction
+
+  // A beat taken on the first two edges of a reset is dropped. A
+  // configuration beat then writes no node, so the model is left as it is.
+  longint beats_dropped = 0;
+
+  function automatic void drop_beat(item_t item, longint reset_edge);
+    last_accept_cycle = cycle;
+    beats_dropped++;
+    if (!item.config_beat) begin
+      if (pending.exists(item.handle) || discarded.exists(item.handle))
+        fail($sformatf("bench: handle %0d reused", item.handle));
+      discarded[item.handle] = reset_edge;
+    end
   endfunction
 
   // ============================================================================
@@ -364,6 +385,13 @@ module pfe_engine_tb;
       scan_in = 16'($urandom());
   end
 
+  // Bit k of reset_history is set when the pin read low k edges ago. A reset
+  // first read low at edge E for N edges closes the intake from E+2 to
+  // E+N+3, resets the registers from E+3 to E+N+2 and drops a beat taken at
+  // E or E+1. The intake opens again at E+N+4.
+  logic    ready_seen = 1'b0;
+  realtime ready_change_time = 0.0;
+
   always @(posedge core_clk) begin
     cycle++;
     reset_history = {reset_history[6:0], core_rst_n !== 1'b1};
@@ -373,12 +401,20 @@ module pfe_engine_tb;
       if (checking)
         reset_reaches_model();
     end
+    if (hdr_tready !== ready_seen) begin
+      ready_seen        = hdr_tready;
+      ready_change_time = $realtime;
+    end
 
     if (checking) begin
       if (hdr_tready !== 1'b0 && hdr_tready !== 1'b1)
         fail($sformatf("hdr_tready is %b", hdr_tready));
-      if (|reset_history[4:0] && hdr_tready !== 1'b0)
-        fail($sformatf("hdr_tready is 1 within four edges of the reset at edge %0d", reset_edge));
+      if (|reset_history[4:2] && hdr_tready !== 1'b0)
+        fail($sformatf("hdr_tready is 1 at edge E+%0d of the reset at edge E = %0d",
+                       cycle - reset_edge, reset_edge));
+      if (reset_history[5] && !(|reset_history[4:0]) && hdr_tready !== 1'b1)
+        fail($sformatf("hdr_tready is 0 at edge E+%0d, the first after the reset at edge E = %0d",
+                       cycle - reset_edge, reset_edge));
       if (|reset_history[5:4] && vrd_tvalid !== 1'b0)
         fail($sformatf("record %h offered later than three edges after the reset at edge %0d", vrd_tdata, reset_edge));
       if (!hdr_tvalid)
@@ -387,9 +423,13 @@ module pfe_engine_tb;
 
     if (hdr_tvalid && hdr_tready === 1'b1) begin
       taken = 1'b1;
-      if (!checking)
+      if (!checking) begin
         fail("header taken before the first reset ended");
-      accept(current);
+        accept(current);
+      end else if (|reset_history[1:0])
+        drop_beat(current, reset_edge);
+      else
+        accept(current);
     end
 
     if (checking && vrd_tvalid === 1'b1 && vrd_tready === 1'b1)
@@ -495,6 +535,44 @@ module pfe_engine_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Inputs change a quarter period after a rising edge, so that the driver
+  // sees them at the falling edge that follows without a race.
+  task automatic after_edge(longint number);
+    while (cycle < number) begin
+      @(posedge core_clk);
+      #(period_ns / 4);
+    end
+  endtask
+
+  // the driver holds its next beat back until it can be offered at the given edge
+  task automatic offer_at(longint number);
+    if (cycle >= number - 1)
+      fail($sformatf("bench: edge %0d already passed", number));
+    after_edge(number - 1);
+    driver_enable = 1'b1;
+  endtask
+
+  // pin low for length edges from E, next beat offered first at E + offset
+  task automatic reset_offering(int length, int offset);
+    driver_enable = 1'b0;
+    @(posedge core_clk);
+    #(period_ns / 4);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (length) @(posedge core_clk);
+        #(period_ns / 4);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (offset) @(posedge core_clk);
+        if (offset > 0)
+          #(period_ns / 4);
+        driver_enable = 1'b1;
+      end
+    join
+  endtask
+
   // rate over a window of back-to-back headers; the feeder must stay ahead
   task automatic measure_rate(int warm_up, int window, output longint accepted, output longint idle);
     longint first_accepted;
@@ -574,6 +652,8 @@ module pfe_engine_tb;
   longint     capture_cycle = 0;
   realtime    update_time = 0.0;
   longint     update_cycle = 0;
+  bit         reset_fall_due = 1'b0;
+  realtime    reset_fall_time = 0.0;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit mode);
     case (state)
@@ -602,6 +682,10 @@ module pfe_engine_tb;
       update_time  = $realtime;
       update_cycle = cycle;
     end
+    if (reset_fall_due) begin
+      reset_fall_time = $realtime;
+      reset_fall_due  = 1'b0;
+    end
     tms = mode;
     tdi = data;
     @(posedge tck);
@@ -614,6 +698,7 @@ module pfe_engine_tb;
       capture_time  = $realtime;
       capture_cycle = cycle;
     end
+    reset_fall_due = tap_state != TLR && tap_next(tap_state, mode) == TLR;
     tap_state = tap_next(tap_state, mode);
   endtask
 
@@ -814,6 +899,28 @@ module pfe_engine_tb;
     end
     fail("memory test done never read 1");
   endtask
+
+  // The run bit takes effect on a falling tck edge and reaches core_clk
+  // through the synchronizer (3 cycles in the specification's memory-test
+  // budget). hdr_tready is a register and follows one cycle later, so it
+  // changes on the fourth core_clk edge at the latest, well before the
+  // next rising tck edge 10 ns on.
+  localparam int RUN_TO_READY_CYCLES = 3 + 1;
+
+  task automatic expect_ready_change(logic value, realtime fall_time, string when);
+    realtime limit = fall_time + RUN_TO_READY_CYCLES * period_ns;
+    while ($realtime < fall_time + TCK_PERIOD)
+      @(posedge core_clk);
+    if (ready_seen !== value || ready_change_time <= fall_time || ready_change_time > limit + 0.001)
+      fail($sformatf("%s: hdr_tready %b, last changed %0.3f ns after run did, expected %b within %0.3f ns",
+                     when, ready_seen, ready_change_time - fall_time, value, limit - fall_time));
+    else
+      $display("%s: hdr_tready %b %0.3f ns after run changed", when, value, ready_change_time - fall_time);
+  endtask
+
+  // fail bits of a completed test; a stuck cell set by +ram_fault in node
+  // bank m of partition p fails macro 8p + m alone
+  bit [63:0] march_result = '0;
 
   function automatic void expect_status(mbist_status_t status, bit run, bit done, bit [63:0] fail_bits, string when);
     if (status.run !== run || status.done !== done || status.fail_bits !== fail_bits)
@@ -1042,6 +1149,61 @@ module pfe_engine_tb;
       wait_quiet();
       limit_overtaking(20);
     end
+
+    limit_overtaking(0);
+    for (int lane = 0; lane < 4; lane++)
+      meet_on_lane(lane);
+  endtask
+
+  // ---------------------------------------------------------------- walkers 13 and 14 on one lane after walker 15
+  // Round-robin arbitration bounds the wait of a finished walk once the
+  // verdict port opens. At most 21 records of its own partition go ahead of
+  // it (15 other walkers, a full queue of 4 and the 2 that the merge holds
+  // for the queue), and the merge serves the queue at least once in every
+  // 8 records. The record therefore leaves within 8 x 22 + 2 = 178 cycles,
+  // counting the two port registers.
+  localparam int MEETING_BOUND = 200;
+
+  // Walkers are taken lowest first. With the verdict port closed, 50 short
+  // walks fill the result queues and the merge (6 records per partition and
+  // 2 in the port registers), and 104 more leave walkers 0 to 12 of every
+  // partition finished and off the lanes. The next three headers of each
+  // partition go to walkers 13, 14 and 15, 8 cycles apart.
+  task automatic meet_on_lane(int lane);
+    bit [7:0] roles [3] = '{MEET_FIRST, MEET_SECOND, MEET_THIRD};
+    longint   opened;
+
+    push_load(stimulus::meeting_diagram(lane));
+    wait_quiet();
+    ready_mode = READY_CLOSED;
+    for (int i = 0; i < 8 * 6 + 2; i++)
+      push_header(set_header_byte(stimulus::random_beat(), 0, MEET_FILLER));
+    wait_stream_empty();
+    wait_cycles(40);
+    for (int i = 0; i < 13 * PARTITIONS; i++)
+      push_header(set_header_byte(stimulus::random_beat(), 0, MEET_FILLER));
+    wait_stream_empty();
+    wait_cycles(40);
+    foreach (roles[r])
+      for (int p = 0; p < PARTITIONS; p++)
+        push_header(set_header_byte(stimulus::random_beat(), 0, roles[r]), 0, TAG_PROBE);
+    wait_stream_empty();
+
+    // A walk lost on a lane holds its walker and credit for good, and the
+    // next configuration beat would wait for it at the barrier.
+    wait_cycles(160);
+    ready_mode = READY_OPEN;
+    opened = cycle;
+    while (probes_outstanding > 0 && cycle < opened + MEETING_BOUND)
+      @(posedge core_clk);
+    if (probes_outstanding > 0) begin
+      fail($sformatf("lane %0d meeting: %0d walks without a verdict %0d cycles after the verdict port opened",
+                     lane, probes_outstanding, MEETING_BOUND));
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+    $display("lane %0d meeting: last record %0d cycles after the verdict port opened", lane, cycle - opened);
+    wait_quiet();
   endtask
 
   // ---------------------------------------------------------------- field compare and leaf records
@@ -1205,6 +1367,7 @@ module pfe_engine_tb;
   // ---------------------------------------------------------------- engine reset in mid-traffic
   task automatic test_engine_reset();
     image_t image = check_diagram(stimulus::layered_diagram(20, 8), 1'b1, 5);
+    image_t single;
     longint capacity_before;
     longint capacity_after;
     node_t  empty [BEAT_NODES];
@@ -1229,8 +1392,11 @@ module pfe_engine_tb;
       repeat (offset) @(negedge core_clk);
       engine_reset(length);
 
-      // node banks keep their contents, so an empty beat marks the diagram valid again
-      push_config(config_beat(0, 0, 1'b1, empty, stimulus::random_beat()), 0, 1'b1);
+      // Node banks keep their contents, so an empty beat marks the diagram
+      // valid again. Every other time a few headers go first and must read
+      // the diagram as not valid.
+      wait_cycles(2);
+      push_config(config_beat(0, 0, 1'b1, empty, stimulus::random_beat()), 0, trial % 2 == 0);
     end
 
     // reset while a reload waits at the barrier
@@ -1245,9 +1411,52 @@ module pfe_engine_tb;
       engine_reset(1);
       push_load(image, 0, 1'b1);
     end
-
     wait_cycles(300);
     feeding = 1'b0;
+    wait_quiet();
+
+    // a header offered first at E+N+3 or E+N+4 is taken at E+N+4
+    for (int trial = 0; trial < 6; trial++) begin
+      int     length = 1 + 2 * (trial / 2);
+      longint first_offer;
+      longint target = headers_accepted + 1;
+      driver_enable = 1'b0;
+      push_header(stimulus::traffic_header());
+      engine_reset(length);
+      first_offer = reset_edge + length + 3 + trial % 2;
+      offer_at(first_offer);
+      while (headers_accepted < target && cycle < first_offer + 20)
+        @(posedge core_clk);
+      if (headers_accepted < target || last_accept_cycle != reset_edge + length + 4)
+        fail($sformatf("header offered from edge E+%0d of a reset of %0d edges taken at E+%0d, not E+%0d",
+                       first_offer - reset_edge, length, last_accept_cycle - reset_edge, length + 4));
+      wait_quiet();
+    end
+
+    // A beat that rewrites the root leaf is offered first at E or E+1. If it
+    // is taken there it must write nothing, and the old leaf answers.
+    single[0] = leaf(4'h3, 12'd300);
+    push_load(single);
+    for (int i = 0; i < 8; i++)
+      push_header(stimulus::traffic_header());
+    wait_quiet();
+    for (int trial = 0; trial < 8; trial++) begin
+      node_t  chunk [BEAT_NODES];
+      longint dropped = beats_dropped;
+      chunk[0] = leaf(4'(5 + trial), 12'(310 + trial));
+      push_config(config_beat(0, 1, 1'b1, chunk, stimulus::random_beat()));
+      reset_offering(1 + trial / 4, trial % 2);
+      wait_cycles(8);
+      push_config(config_beat(0, 0, 1'b1, empty, stimulus::random_beat()));
+      for (int i = 0; i < 16; i++)
+        push_header(stimulus::traffic_header(), pick(2));
+      wait_quiet();
+      if (beats_dropped == dropped)
+        $display("rewrite of the root offered at E+%0d was taken after the reset", trial % 2);
+    end
+    $display("beats dropped at E or E+1: %0d", beats_dropped);
+
+    push_load(image);
     wait_quiet();
     measure_capacity(capacity_after);
     if (capacity_after != capacity_before)
@@ -1271,6 +1480,31 @@ module pfe_engine_tb;
     for (int trial = 0; trial < 4; trial++) begin
       wait_cycles(200 + pick(300));
       tap_reset_pulse();
+    end
+    wait_cycles(200);
+
+    // Both resets at their minimum lengths in mid-traffic. In even trials
+    // trst_n falls within the edges of the engine reset, in odd ones the
+    // engine reset falls within trst_n.
+    for (int trial = 0; trial < 8; trial++) begin
+      node_t empty [BEAT_NODES];
+      wait_cycles(100 + pick(200));
+      fork
+        begin
+          if (trial % 2 == 1)
+            #(0.3 + 2.5 * trial);
+          engine_reset(1);
+        end
+        begin
+          if (trial % 2 == 0) begin
+            @(negedge core_clk);
+            #(0.3 + 0.6 * trial);
+          end
+          tap_reset_pulse();
+        end
+      join
+      wait_cycles(2);
+      push_config(config_beat(0, 0, 1'b1, empty, stimulus::random_beat()), 0, 1'b1);
     end
     wait_cycles(200);
 
@@ -1314,7 +1548,7 @@ module pfe_engine_tb;
     mbist_access(1'b1, status);
     run_time = update_time;
     mbist_wait_done(status);
-    expect_status(status, 1'b1, 1'b1, '0, "first memory test");
+    expect_status(status, 1'b1, 1'b1, march_result, "first memory test");
     done_high = capture_time - run_time;
     done_low  = done_high - 72.0 * TCK_PERIOD;
     for (int probe = 0; probe < 7; probe++) begin
@@ -1416,6 +1650,28 @@ module pfe_engine_tb;
     mbist_access(1'b0, status);
     expect_status(status, 1'b0, 1'b0, '1, "memory test register after reset");
 
+    // the intake follows run from the falling tck edge that sets or clears it
+    begin
+      realtime trst_time;
+      mbist_access(1'b1, status);
+      expect_ready_change(1'b0, update_time, "run = 1 at Update-DR");
+      mbist_access(1'b0, status);
+      expect_ready_change(1'b1, update_time, "run = 0 at Update-DR");
+      mbist_access(1'b1, status);
+      expect_ready_change(1'b0, update_time, "run = 1 at Update-DR");
+      tap_reset_by_tms();
+      expect_ready_change(1'b1, reset_fall_time, "Test-Logic-Reset by tms");
+      tap_ir(IR_MBIST);
+      mbist_access(1'b1, status);
+      expect_ready_change(1'b0, update_time, "run = 1 at Update-DR");
+      #(period_ns / 4);
+      trst_time = $realtime;
+      tap_reset_pulse();
+      expect_ready_change(1'b1, trst_time, "trst_n");
+      model.forget_all();
+      tap_ir(IR_MBIST);
+    end
+
     // run = 1 right after a beat that marks the diagram valid
     push_load(image);
     feeding = 1'b1;
@@ -1443,7 +1699,7 @@ module pfe_engine_tb;
       longint run_cycle = update_cycle;
       mbist_wait_done(status);
       mbist_cycles = capture_cycle - run_cycle;
-      expect_status(status, 1'b1, 1'b1, '0, "memory test");
+      expect_status(status, 1'b1, 1'b1, march_result, "memory test");
       figure("mbist_cycles", mbist_cycles);
       if (mbist_cycles > 40000)
         fail($sformatf("memory test took %0d cycles", mbist_cycles));
@@ -1501,7 +1757,7 @@ module pfe_engine_tb;
     tap_ir(IR_MBIST);
     mbist_access(1'b1, status);
     mbist_wait_done(status);
-    expect_status(status, 1'b1, 1'b1, '0, "memory test");
+    expect_status(status, 1'b1, 1'b1, march_result, "memory test");
     model.memory_test();
 
     // the reset reaches the registers from 6 cycles after the capture to 64 before it
@@ -1520,15 +1776,15 @@ module pfe_engine_tb;
       effect = reset_edge_time + 3 * period_ns;
       if (capture_time != capture_due)
         fail("bench: capture edge not where planned");
-      if (status.done && status.fail_bits == '0 && effect < capture_time)
-        fail($sformatf("capture %0.3f ns after the reset reached the registers read done with no fail bit",
+      if (status.done && status.fail_bits == march_result && effect < capture_time)
+        fail($sformatf("capture %0.3f ns after the reset reached the registers read done with the fail bits of a finished test",
                        capture_time - effect));
       if (effect < capture_time - 0.01 && status.fail_bits !== '1)
         fail($sformatf("fail bits %h read after an engine reset", status.fail_bits));
       if (effect > capture_time + 0.01)
-        expect_status(status, 1'b1, 1'b1, '0, "capture ahead of the reset");
+        expect_status(status, 1'b1, 1'b1, march_result, "capture ahead of the reset");
       mbist_wait_done(status);
-      expect_status(status, 1'b1, 1'b1, '0, "memory test restarted by the reset");
+      expect_status(status, 1'b1, 1'b1, march_result, "memory test restarted by the reset");
     end
 
     mbist_access(1'b0, status);
@@ -1544,9 +1800,18 @@ module pfe_engine_tb;
   longint cycle_limit = 400000;
 
   initial begin
-    int seed;
+    int    seed;
+    string fault;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if ($value$plusargs("ram_fault=%s", fault)) begin
+      int partition;
+      int bank;
+      if ($sscanf(fault, "u_partition_%d.g_lane[%d].u_node_bank", partition, bank) == 2)
+        march_result[8 * partition + bank] = 1'b1;
+      else
+        fail($sformatf("bench: +ram_fault=%s names no node bank", fault));
+    end
     void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     foreach (tag_latency_worst[i])

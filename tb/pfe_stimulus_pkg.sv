@@ -17,6 +17,27 @@ package pfe_stimulus_pkg;
   localparam bit [5:0] DEST_PORT   = 36;
   localparam bit [5:0] TCP_FLAGS   = 47;
 
+  // ---------------------------------------------------------------- lane meeting
+  // Byte 0 of a header picks its path in the meeting diagram: bit 0 after
+  // the root and bit 1 after the node that follows.
+  localparam bit [7:0] MEET_FILLER = 8'h00;
+  localparam bit [7:0] MEET_FIRST  = 8'h01;
+  localparam bit [7:0] MEET_SECOND = 8'h03;
+  localparam bit [7:0] MEET_THIRD  = 8'h02;
+
+  // Bank of each step of the three meeting paths, one row for each lane
+  // that hosts the meeting. Steps take 4 cycles and the walks start 8
+  // cycles apart, so the first walk (step 6) and the second (step 4) ask
+  // for the lane in the same cycle, 4 cycles after the third (step 1) was
+  // granted it. No two of them want one bank in one cycle before that. The
+  // first and second paths share their step 1 node, the third and the
+  // filler path theirs.
+  localparam int FIRST_BANKS  [4][7] = '{'{0, 1, 2, 0, 1, 2, 0}, '{0, 1, 1, 2, 3, 0, 1},
+                                         '{0, 1, 1, 2, 3, 0, 2}, '{0, 0, 1, 2, 3, 0, 3}};
+  localparam int SECOND_BANKS [4][5] = '{'{0, 1, 2, 3, 0}, '{0, 1, 2, 3, 1},
+                                         '{0, 1, 2, 1, 2}, '{0, 0, 1, 2, 3}};
+  localparam int THIRD_BANKS  [4][3] = '{'{0, 0, 1}, '{0, 1, 2}, '{0, 2, 3}, '{0, 3, 0}};
+
   function automatic int pick(int count);
     return int'($urandom_range(count - 1, 0));
   endfunction
@@ -255,6 +276,46 @@ package pfe_stimulus_pkg;
         foreach (ring[k])
           image[ring[k]] = pass_through(ring[(k + 1) % 3]);
       end
+      return image;
+    endfunction
+
+    static function address_t next_in_bank(ref int rows [4], input int bank);
+      address_t address = 10'({8'(rows[bank]), 2'(bank)});
+      rows[bank]++;
+      return address;
+    endfunction
+
+    static function image_t meeting_diagram(int lane);
+      image_t   image;
+      int       rows [4] = '{16, 16, 16, 16};
+      address_t first [7];
+      address_t second [5];
+      address_t third [3];
+      address_t filler;
+
+      first[0]  = 0;
+      second[0] = 0;
+      third[0]  = 0;
+      for (int s = 1; s < 7; s++)
+        first[s] = next_in_bank(rows, FIRST_BANKS[lane][s]);
+      second[1] = first[1];
+      for (int s = 2; s < 5; s++)
+        second[s] = next_in_bank(rows, SECOND_BANKS[lane][s]);
+      for (int s = 1; s < 3; s++)
+        third[s] = next_in_bank(rows, THIRD_BANKS[lane][s]);
+      filler = next_in_bank(rows, (lane + 1) % 4);
+
+      image[0]         = inner_masked(first[1], third[1], 0, 1, 16'h0001, 16'h0001);
+      image[first[1]]  = inner_masked(second[2], first[2], 0, 1, 16'h0002, 16'h0002);
+      image[third[1]]  = inner_masked(third[2], filler, 0, 1, 16'h0002, 16'h0002);
+      for (int s = 2; s < 6; s++)
+        image[first[s]] = pass_through(first[s + 1]);
+      for (int s = 2; s < 4; s++)
+        image[second[s]] = pass_through(second[s + 1]);
+      image[first[6]]  = leaf(4'hA, 12'(800 + 10 * lane + 1));
+      image[second[4]] = leaf(4'hB, 12'(800 + 10 * lane + 2));
+      image[third[2]]  = leaf(4'hC, 12'(800 + 10 * lane + 3));
+      image[filler]    = leaf(4'h1, 12'(800 + 10 * lane));
       return image;
     endfunction
 
