@@ -20,6 +20,7 @@ OPENROAD   ?= openroad
 KLAYOUT    ?= klayout
 SIGNOFF    ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 RTL        := rtl/pfe_pkg.sv $(filter-out rtl/pfe_pkg.sv,$(wildcard rtl/*.sv))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
@@ -226,8 +227,8 @@ OWN_CHECKS := check-floorplan-partition check-floorplan-engine check-vt \
 .PHONY: signoff handoff
 signoff: partition-final engine-final macro-views
 	@status=0; \
-	$(SIGNOFF) run signoff/pfe_partition.toml --out build/signoff/pfe_partition -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pfe_engine.toml --out build/signoff/pfe_engine -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pfe_partition.toml --out build/signoff/pfe_partition -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pfe_engine.toml --out build/signoff/pfe_engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target \
 	    SCAN_PARTITION_NETLIST=$(P)/6_final.v SCAN_ENGINE_NETLIST=build/pfe_engine/6_final.v \
