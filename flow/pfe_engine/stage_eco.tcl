@@ -63,20 +63,19 @@ foreach marker $markers {
 # ---------------------------------------------------------------- route
 if {[llength $markers] == 0} {
   puts "eco: no marker listed, the routed database is kept as it is"
-  save_stage 5_3_eco
-  return
-}
-global_route -start_incremental
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+} else {
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco: [dict size $nets] nets routed again: [dict keys $nets]"
-global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion.rpt]
-detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -verbose 1
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
+  puts "eco: [dict size $nets] nets routed again: [dict keys $nets]"
+  global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion.rpt]
+  detailed_route -output_drc [report_file 5_3_eco_drc.rpt] -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }
 
 # ---------------------------------------------------------------- results
