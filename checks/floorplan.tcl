@@ -551,9 +551,11 @@ proc cell_family {master} {
   return [regsub {x[0-9p]+_.*$} $master {}]
 }
 
+# Repair strung nine buffers on scan_in[9] of the engine (run R03), so the
+# walk across buffers stops only at a depth that no repair reaches.
 proc scan_next {net depth} {
   set found {}
-  if {$net eq "" || $net eq "NULL" || $depth > 8} {
+  if {$net eq "" || $net eq "NULL" || $depth > 32} {
     return $found
   }
   foreach bterm [$net getBTerms] {
