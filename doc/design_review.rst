@@ -272,7 +272,8 @@ result of its covering check on the layouts of runs P07 and E13.
        Test-Logic-Reset, and their ``trst_n`` recovery exception carries
        the proof (Interface Specification, section 7.1).
      - bench check that the run bit acts at the falling edge in Update-DR
-     - see the bench record
+     - passes (bench run mbist, hdr_tready 3.4 to 4.3 ns after the
+       falling edge, run R03)
    * - C4
      - The latest port register sat at 594.1 ps against the 595-ps
        insertion limit (run E11), with no room for the extraction

@@ -19,11 +19,12 @@ are given in the Stirling-PFE Interface Specification, and the structure,
 clocking and budgets in the Stirling-PFE Specification.
 
 Each figure of this datasheet names the run that measured it
-(Stirling-PFE Runs, section 1). The partition was signed off in run P06 and
-rebuilt unchanged in run R01, and the engine was signed off in run E11. These runs were built
-before the engine reset and the TAP update edge took the form described in
-sections 5 and 6, so their figures stand for the earlier form until a new
-sign-off run replaces them. Figures that rest on the SRAMs' typical-only
+(Stirling-PFE Runs, section 1). The headline figures below come from run
+R03, which built and signed off both levels in their present form. The
+pin positions and the other figures of later sections come from runs P06,
+R01 and E11, built before the engine reset, the TAP update edge and the
+partition outline took their present form, and are renewed with the
+release. Figures that rest on the SRAMs' typical-only
 model are marked as estimates (section 10).
 
 The main figures of the engine are listed below.
@@ -32,13 +33,13 @@ The main figures of the engine are listed below.
 Figure                            Value                      Run
 ================================= ========================== =========
 Clock                             900 MHz (1.111 ns)
-Outline                           288.6 x 400.7 um           E11
-Partition outline                 134.3 x 90.2 um            P06
-Cells, engine with partitions     92,862                     E11
-Setup slack at SS, all modes      +64.2 ps                   E11
-Hold slack at FF, all modes       +5.8 ps                    E11
-Insertion delay at SS             594.1 ps, limit 595 ps     E11
-Power at the workload             181.7 mW, estimate         E11
+Outline                           283.0 x 394.2 um           R03
+Partition outline                 131.5 x 88.56 um           R03
+Cells, engine with partitions     92,862                     R03
+Setup slack at SS, all modes      +74.6 ps                   R03
+Hold slack at FF, all modes       +11.8 ps                   R03
+Insertion delay at SS             584.8 ps, limit 595 ps     R03
+Power at the workload             184.5 mW, estimate         R03
 ================================= ========================== =========
 
 2 Pins and Layers

@@ -36,11 +36,13 @@ Partitions                      8                  1 packet per 8 cycles each
 Walkers per partition (W)       16                 12 to 16 accepted
 Macros                          64                 32 node banks, 32 header
                                                    copies
-Engine outline                  288.6 x 398.5 um   run E02, section 11.2
+Engine outline                  283.0 x 394.2 um   run E13, section 11.2
 =============================== ================== =========================
 
-The RTL is frozen at commit 60c831b. A later change of the RTL needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 60c831b. A later change of the RTL needs a
+reason from a report, a review or a failing test. The engine reset port,
+the TAP update edge and the IDCODE parameters changed at commit f76134d for
+the reasons given in the Stirling-PFE Design Review, section 3.
 
 2 Levels, Clocks and Modes
 ==========================
@@ -672,19 +674,20 @@ Every gap between partitions, the spine included, and the margin to the
 outline are at most 10 um. The spine and the row channels are 10 um wide and
 the edge margins 5 um, less the snap to the routing grid. The outline
 follows from the partition size. The plan's estimate and the measured
-partition (run E02) give the sizes below.
+partitions of runs E02 and E13 give the sizes below.
 
-========= ========================================= =========== ===========
-Direction Sum                                       Estimate    Run E02
-========= ========================================= =========== ===========
-Width     margin + 2 partitions + spine + margin    320 um      288.6 um
-Height    margin + 4 partitions + 3 channels        440 um      398.5 um
+========= ========================================= =========== =========== ===========
+Direction Sum                                       Estimate    Run E02     Run E13
+========= ========================================= =========== =========== ===========
+Width     margin + 2 partitions + spine + margin    320 um      288.6 um    283.0 um
+Height    margin + 4 partitions + 3 channels        440 um      398.5 um    394.2 um
           + margin
-========= ========================================= =========== ===========
+========= ========================================= =========== =========== ===========
 
-The outline of 115,000 um2 leaves about 18,000 um2 beside the partitions
-for the top's 7,732 cells (run E02), which stand in the spine and the
-channels.
+Run E13 is built on the partition of 131.5 x 88.56 um (section 11.1), and
+its outline of 111,543 um2 lies within the goal of 119,500 um2. It leaves
+about 18,400 um2 beside the partitions for the top's cells, which stand in
+the spine and the channels.
 
 The broadcast carries 530 nets. At the M7 pitch of 64 nm they need 34 um of
 tracks at full use, more than three times the width of the spine. The

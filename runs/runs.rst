@@ -39,4 +39,9 @@ E09      a75bc9c    pfe_engine     route        --       --      --     0       
 R01      dbd6ee6    both           make signoff +190.7   0       +5.0   0        0     2,179    e05_pins_and_port_branches.rst
 E10      dbd6ee6    pfe_engine     signoff      +64.2    0       +5.4   0        1     2,123    e05_pins_and_port_branches.rst
 E11      f6340aa    pfe_engine     signoff      +64.2    0       +5.8   0        0     2,123    e05_pins_and_port_branches.rst
+P07      8803f16    pfe_partition  signoff      +152.7   0       +8.9   0        0     2,243    p07_outline_reset_and_margins.rst
+E12      8803f16    pfe_engine     route        --       --      --     0        --    --       p07_outline_reset_and_margins.rst
+E13      31a5716    pfe_engine     signoff      +74.6    0       +11.8  0        0     2,313    p07_outline_reset_and_margins.rst
+R02      74d9c60    both           make signoff +152.7   0       +8.9   0        0     2,243    p07_outline_reset_and_margins.rst
+R03      089f1f3    both           make signoff +152.7   0       +8.9   0        0     2,243    p07_outline_reset_and_margins.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================

@@ -7,25 +7,25 @@ pfe_engine,bench_headers,6508
 pfe_engine,bench_latency_mean_cycles,98
 pfe_engine,bench_latency_worst_cycles,98
 pfe_engine,bench_mbist_cycles,3897
-pfe_engine,bench_mbist_done_ns,2990
-pfe_engine,bench_mbist_run_after_beat_cycles,9
+pfe_engine,bench_mbist_done_ns,2970
+pfe_engine,bench_mbist_run_after_beat_cycles,8
 pfe_engine,bench_overtaken_worst,13
 pfe_engine,bench_packets_per_kilocycle,1000
 pfe_engine,bench_unbalanced_bound_per_kilocycle,571
 pfe_engine,bench_unbalanced_packets_per_kilocycle,572
-pfe_engine,cell_area_um2,2122.78
-pfe_engine,core_area_um2,114883
-pfe_engine,die_area_um2,115627
-pfe_engine,excepted_endpoints,532
+pfe_engine,cell_area_um2,2312.75
+pfe_engine,core_area_um2,110813
+pfe_engine,die_area_um2,111543
+pfe_engine,excepted_endpoints,552
 pfe_engine,exceptions,12
-pfe_engine,hold_slack_ns,0.005809
+pfe_engine,hold_slack_ns,0.011752
 pfe_engine,max_delays_ns,1.111
 pfe_engine,period_ns,1.111
-pfe_engine,power_mw,181.675
-pfe_engine,setup_slack_ns,0.064172
+pfe_engine,power_mw,184.54
+pfe_engine,setup_slack_ns,0.074607
 pfe_engine,synth_cells,7719
-pfe_engine,timed_endpoints,39014
-pfe_engine,wire_length_um,406990
+pfe_engine,timed_endpoints,38994
+pfe_engine,wire_length_um,391864
 pfe_partition,bench_capacity_headers,180
 pfe_partition,bench_cycles,6738
 pfe_partition,bench_cyclic_latency_worst_cycles,4623
@@ -34,21 +34,21 @@ pfe_partition,bench_headers,6508
 pfe_partition,bench_latency_mean_cycles,98
 pfe_partition,bench_latency_worst_cycles,98
 pfe_partition,bench_mbist_cycles,3897
-pfe_partition,bench_mbist_done_ns,2990
-pfe_partition,bench_mbist_run_after_beat_cycles,9
+pfe_partition,bench_mbist_done_ns,2970
+pfe_partition,bench_mbist_run_after_beat_cycles,8
 pfe_partition,bench_overtaken_worst,13
 pfe_partition,bench_packets_per_kilocycle,1000
 pfe_partition,bench_unbalanced_bound_per_kilocycle,571
 pfe_partition,bench_unbalanced_packets_per_kilocycle,572
-pfe_partition,cell_area_um2,2179.27
-pfe_partition,core_area_um2,11922.3
-pfe_partition,die_area_um2,12111
+pfe_partition,cell_area_um2,2243.16
+pfe_partition,core_area_um2,9810.36
+pfe_partition,die_area_um2,11644.8
 pfe_partition,excepted_endpoints,0
 pfe_partition,exceptions,7
-pfe_partition,hold_slack_ns,0.004987
+pfe_partition,hold_slack_ns,0.008939
 pfe_partition,period_ns,1.111
-pfe_partition,power_mw,21.0219
-pfe_partition,setup_slack_ns,0.190718
+pfe_partition,power_mw,21.27
+pfe_partition,setup_slack_ns,0.152738
 pfe_partition,synth_cells,10661
 pfe_partition,timed_endpoints,26381
-pfe_partition,wire_length_um,137750
+pfe_partition,wire_length_um,139312
