@@ -9,7 +9,7 @@ SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 PNR           := laypnr -no_init -exit -threads $(THREADS)
 SIM           := poppy sim
-SIM_OPTS      := --threads $(THREADS)
+SIM_OPTS      := --threads $(THREADS) --build-threads $(THREADS)
 SIM_TOP       := --top
 EQUIV         := eqcheck
 
