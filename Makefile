@@ -221,8 +221,9 @@ ci-flow: partition-checks partition-equiv
 # partition first because the top's levels check reads its run, then the
 # project's own checks. Every step runs, and the target fails if any failed.
 OWN_CHECKS := check-floorplan-partition check-floorplan-engine check-vt \
-              scan-sim-partition scan-sim-engine scan-locate-partition \
-              xcheck-partition xcheck-engine check-flat-timing model-test mbist-fault
+              scan-sim-partition scan-sim-engine scan-check-selftest \
+              scan-locate-partition scan-locate-engine \
+              xcheck-partition xcheck-engine check-flat-timing model-test mbist-fault mbist-gate
 
 .PHONY: signoff handoff
 signoff: partition-final engine-final macro-views

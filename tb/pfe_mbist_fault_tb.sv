@@ -1,5 +1,5 @@
 // ============================================================================
-// pfe_mbist_fault_tb.sv : memory test with a faulty node bank
+// pfe_mbist_fault_tb.sv : memory test through the TAP, faulty or clean
 // ============================================================================
 `timescale 1ns/1ps
 module pfe_mbist_fault_tb;
@@ -46,8 +46,9 @@ module pfe_mbist_fault_tb;
   );
 
   // ---------------------------------------------------------------- clocks
-  localparam realtime TCK_PERIOD = 20.0;
-  localparam logic [63:0] ARM_MARKER = 64'h5AFE_0000_0000_0001;
+  localparam realtime     TCK_PERIOD   = 20.0;
+  localparam logic [63:0] ARM_MARKER   = 64'h5AFE_0000_0000_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1504_6001;
 
   realtime period_ns = 1.111;
   int      errors = 0;
@@ -64,11 +65,18 @@ module pfe_mbist_fault_tb;
 
   always #(TCK_PERIOD / 2) tck = ~tck;
 
+  longint  tck_cycle = 0;
+
   always @(posedge core_clk)
     cycle++;
 
+  always @(posedge tck)
+    tck_cycle++;
+
   // ---------------------------------------------------------------- TAP
-  task automatic tap_clock(bit mode, bit data, output bit sampled);
+  // Inputs change on the falling edge of tck and tdo is sampled on the rising
+  // edge, so the bench holds whichever edge the TAP updates on.
+  task automatic tap_clock(bit mode, bit data, output logic sampled);
     @(negedge tck);
     tms = mode;
     tdi = data;
@@ -76,8 +84,8 @@ module pfe_mbist_fault_tb;
     sampled = tdo;
   endtask
 
-  task automatic tap_scan(bit ir, bit [127:0] data, int length, output bit [127:0] captured);
-    bit ignored;
+  task automatic tap_scan(bit ir, bit [127:0] data, int length, output logic [127:0] captured);
+    logic ignored;
     tap_clock(1'b1, 1'b0, ignored);
     if (ir)
       tap_clock(1'b1, 1'b0, ignored);
@@ -93,18 +101,30 @@ module pfe_mbist_fault_tb;
   // ============================================================================
   // Sequence
   // ============================================================================
+  // With +fault=none the macros are clean and every fail bit must read 0.
+  // Otherwise exactly the armed node bank must fail.
   initial begin
-    int         partition = 3;
-    int         bank = 2;
-    int         expected_bit;
-    bit [127:0] captured;
-    node_t      markers [BEAT_NODES];
-    bit         ignored;
-    longint     start;
+    int           partition;
+    int           bank;
+    string        mode;
+    longint       limit;
+    logic [63:0]  expected;
+    logic [127:0] captured;
+    node_t        markers [BEAT_NODES];
+    logic         ignored;
+    longint       start;
+    longint       start_tck;
+    int           reads;
 
-    void'($value$plusargs("fault_partition=%d", partition));
-    void'($value$plusargs("fault_bank=%d", bank));
-    expected_bit = 8 * partition + bank;
+    if (!$value$plusargs("fault_partition=%d", partition))
+      partition = 3;
+    if (!$value$plusargs("fault_bank=%d", bank))
+      bank = 2;
+    if (!$value$plusargs("fault=%s", mode))
+      mode = "early";
+    if (!$value$plusargs("cycle_limit=%d", limit))
+      limit = 40_000;
+    expected = (mode == "none") ? 64'd0 : 64'd1 << (8 * partition + bank);
 
     // resets
     #(2 * TCK_PERIOD);
@@ -112,6 +132,14 @@ module pfe_mbist_fault_tb;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
     tap_clock(1'b0, 1'b0, ignored);
+
+    // IDCODE, selected by the TAP reset
+    tap_scan(1'b0, 128'd0, 32, captured);
+    $display("FIGURE idcode %h", captured[31:0]);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      $display("BENCH FAIL IDCODE %h, expected %h", captured[31:0], IDCODE_VALUE);
+      errors++;
+    end
 
     // arm the fault in one bank through row 0 of each bank
     for (int b = 0; b < 4; b++)
@@ -125,21 +153,32 @@ module pfe_mbist_fault_tb;
     hdr_tvalid = 1'b0;
     repeat (50) @(posedge core_clk);
 
-    // run the test and poll done
+    // Run the test and read the register until done reads 1. The count runs
+    // from the instruction scan to the end of the read that shows done.
+    start     = cycle;
+    start_tck = tck_cycle;
     tap_scan(1'b1, 128'b1000, 4, captured);
     tap_scan(1'b0, 128'd1, 66, captured);
-    start = cycle;
-    for (int poll = 0; poll < 40 && !captured[1]; poll++)
+    reads = 0;
+    do begin
       tap_scan(1'b0, 128'd1, 66, captured);
+      reads++;
+    end while (captured[1] !== 1'b1 && cycle - start < limit);
 
-    $display("FIGURE mbist_cycles %0d", cycle - start);
+    $display("FIGURE mbist_cycles %0d core_clk, %0d tck, %0d reads, limit %0d core_clk",
+             cycle - start, tck_cycle - start_tck, reads, limit);
+    $display("FIGURE fail_bits %h", captured[65:2]);
     if (captured[1] !== 1'b1) begin
-      $display("BENCH FAIL done never read 1");
+      $display("BENCH FAIL done reads %b", captured[1]);
       errors++;
     end
-    if (captured[65:2] !== 64'd1 << expected_bit) begin
-      $display("BENCH FAIL fail bits %h, expected only bit %0d (partition %0d, macro %0d)",
-               captured[65:2], expected_bit, partition, bank);
+    if (cycle - start > limit) begin
+      $display("BENCH FAIL %0d core_clk cycles, over the limit of %0d", cycle - start, limit);
+      errors++;
+    end
+    if (captured[65:2] !== expected) begin
+      $display("BENCH FAIL fail bits %h, expected %h (fault %s, partition %0d, macro %0d)",
+               captured[65:2], expected, mode, partition, bank);
       errors++;
     end
 

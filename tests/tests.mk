@@ -1,20 +1,27 @@
 # ============================================================================
-# tests.mk : scan chain simulation and four-state reset check
+# tests.mk : scan, reset and memory-test simulations
 # ============================================================================
 
-SCAN_PARTITION_NETLIST   ?= build/pfe_partition/3_2_place.v
+SCAN_PARTITION_NETLIST   ?= build/pfe_partition/6_final.v
 SCAN_PARTITION_CHAINS    ?= build/pfe_partition/scan_chains.txt
-SCAN_ENGINE_NETLIST      ?= build/pfe_engine/3_2_place.v
+SCAN_ENGINE_NETLIST      ?= build/pfe_engine/6_final.v
 SCAN_ENGINE_CHAINS       ?= build/pfe_engine/scan_chains.txt
 XCHECK_PARTITION_NETLIST ?= build/pfe_partition/1_synth.v
 XCHECK_ENGINE_NETLIST    ?= build/pfe_engine/1_synth.v
 
-# Injected stuck cell, a pipeline register. A cell that holds its value in
-# every capture (an enabled register whose enable stays low) can only be
-# placed within a range, so the check would fail there.
-SCAN_FAULT_CHAIN    ?= 11
-SCAN_FAULT_POSITION ?= 44
-SCAN_PATTERNS       ?= 32
+SCAN_PERIOD_NS ?= 10
+SCAN_PATTERNS  ?= 32
+
+# Injected stuck cells, as CHAIN:POSITION or CHAIN:PART:INDEX. The engine's
+# cells are named by part, so that they stay in their segment when the head
+# and tail are cut again. The list holds the first cell of a chain, cells
+# inside a head, a partition segment and a tail, the last cell before a
+# head's lockup latch, the last cell of partition 3 before the latch to
+# partition 4, and the last cell of a chain. Most cells lie on two chains,
+# whose fault-free runs then serve several cells.
+SCAN_PARTITION_FAULTS ?= 11:44
+SCAN_ENGINE_FAULTS    ?= 15:head:0 7:head:60 15:u_partition_4:81 15:head:last \
+                         0:u_partition_3:last 0:tail:10 0:tail:last
 
 SCAN_SIM     := build/scan_sim
 XCHECK       := build/xcheck
@@ -22,8 +29,8 @@ CELL_MODELS  := $(SCAN_SIM)/cells/asap7_cells.v $(SCAN_SIM)/cells/icg_cells.sv
 MACRO_MODELS := sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv
 SIM_MODELS   := $(CELL_MODELS) $(wildcard sim/cells/*.sv) $(MACRO_MODELS)
 
-.PHONY: scan-sim-partition scan-sim-engine scan-locate-partition \
-        xcheck-partition xcheck-engine xcheck-selftest
+.PHONY: scan-sim-partition scan-sim-engine scan-check-selftest scan-locate-partition \
+        scan-locate-engine xcheck-partition xcheck-engine xcheck-selftest
 
 # ---------------------------------------------------------------- cell models
 # Functional models from the slow-corner Liberty of every Vt in use. The
@@ -44,6 +51,8 @@ define sim_files
 endef
 
 # ---------------------------------------------------------------- scan chain flush
+# Zeros, ones, a lone opposite bit and an order load through every chain,
+# with the shift clock at SCAN_PERIOD_NS.
 scan-sim-partition: $(CELL_MODELS)
 	rm -rf $(SCAN_SIM)/partition && mkdir -p $(SCAN_SIM)/partition
 	cp $(SCAN_PARTITION_NETLIST) $(SCAN_SIM)/partition/pfe_partition.v
@@ -54,10 +63,10 @@ scan-sim-partition: $(CELL_MODELS)
 	$(call sim_files,$(SCAN_SIM)/partition/files.f,$(SCAN_SIM)/partition/pfe_partition.v, \
 	  tests/scan/scan_tb.sv,$(SCAN_SIM)/partition)
 	$(SIM) $(SIM_OPTS) -f $(SCAN_SIM)/partition/files.f $(SIM_TOP) scan_tb \
-	  +trace=$(SCAN_SIM)/partition/trace.txt > $(SCAN_SIM)/partition/sim.log 2>&1 \
-	  || { tail -20 $(SCAN_SIM)/partition/sim.log; false; }
+	  +shift_period_ns=$(SCAN_PERIOD_NS) +trace=$(SCAN_SIM)/partition/trace.txt \
+	  > $(SCAN_SIM)/partition/sim.log 2>&1 || { tail -20 $(SCAN_SIM)/partition/sim.log; false; }
 	tclsh tests/scan/scan_check.tcl -map $(SCAN_SIM)/partition/chain_map.txt \
-	  -trace $(SCAN_SIM)/partition/trace.txt | tee $(SCAN_SIM)/partition/result.txt
+	  -trace $(SCAN_SIM)/partition/trace.txt -period $(SCAN_PERIOD_NS) | tee $(SCAN_SIM)/partition/result.txt
 
 scan-sim-engine: $(CELL_MODELS)
 	rm -rf $(SCAN_SIM)/engine && mkdir -p $(SCAN_SIM)/engine
@@ -73,48 +82,89 @@ scan-sim-engine: $(CELL_MODELS)
 	  $(SCAN_SIM)/engine/pfe_partition.v $(SCAN_SIM)/engine/pfe_engine.v, \
 	  tests/scan/scan_tb.sv,$(SCAN_SIM)/engine)
 	$(SIM) $(SIM_OPTS) -f $(SCAN_SIM)/engine/files.f $(SIM_TOP) scan_tb \
-	  +trace=$(SCAN_SIM)/engine/trace.txt > $(SCAN_SIM)/engine/sim.log 2>&1 \
-	  || { tail -20 $(SCAN_SIM)/engine/sim.log; false; }
+	  +shift_period_ns=$(SCAN_PERIOD_NS) +trace=$(SCAN_SIM)/engine/trace.txt \
+	  > $(SCAN_SIM)/engine/sim.log 2>&1 || { tail -20 $(SCAN_SIM)/engine/sim.log; false; }
 	tclsh tests/scan/scan_check.tcl -map $(SCAN_SIM)/engine/chain_map.txt \
-	  -trace $(SCAN_SIM)/engine/trace.txt | tee $(SCAN_SIM)/engine/result.txt
+	  -trace $(SCAN_SIM)/engine/trace.txt -period $(SCAN_PERIOD_NS) | tee $(SCAN_SIM)/engine/result.txt
+
+# The flush check must fail on the partition's own trace when the period it
+# is told differs from the bench's and when the chain map drops the first
+# cell of chain 0, and on a bench built from an order file in which cells 10
+# to 30 of chain 0 are rotated by one place.
+SCAN_SELFTEST := $(SCAN_SIM)/selftest
+
+scan-check-selftest: $(CELL_MODELS)
+	rm -rf $(SCAN_SELFTEST) && mkdir -p $(SCAN_SELFTEST)/good $(SCAN_SELFTEST)/rotated
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_SELFTEST)/pfe_partition.v
+	awk '$$1 == 0 && $$2 >= 10 && $$2 <= 30 { $$2 = ($$2 - 9) % 21 + 10 } { print }' \
+	  $(SCAN_PARTITION_CHAINS) > $(SCAN_SELFTEST)/rotated_chains.txt
+	for bench in good rotated; do \
+	  chains=$(SCAN_PARTITION_CHAINS); \
+	  if [ $$bench = rotated ]; then chains=$(SCAN_SELFTEST)/rotated_chains.txt; fi; \
+	  tclsh tests/scan/scan_bench.tcl -out $(SCAN_SELFTEST)/$$bench -netlist $(SCAN_SELFTEST)/pfe_partition.v \
+	    -chains $$chains -macros "$(MACRO_MODELS)" || exit 1; \
+	  printf '%s\n' $(SIM_MODELS) $(SCAN_SELFTEST)/pfe_partition.v tests/scan/scan_tb.sv \
+	    +incdir+$(SCAN_SELFTEST)/$$bench > $(SCAN_SELFTEST)/$$bench/files.f; \
+	  $(SIM) $(SIM_OPTS) -f $(SCAN_SELFTEST)/$$bench/files.f $(SIM_TOP) scan_tb \
+	    +shift_period_ns=$(SCAN_PERIOD_NS) +trace=$(SCAN_SELFTEST)/$$bench/trace.txt \
+	    > $(SCAN_SELFTEST)/$$bench/sim.log 2>&1 || { tail -20 $(SCAN_SELFTEST)/$$bench/sim.log; exit 1; }; \
+	done
+	awk '!($$1 == 0 && $$2 == 0)' $(SCAN_SELFTEST)/good/chain_map.txt > $(SCAN_SELFTEST)/short_map.txt
+	@status=0; \
+	for case in "period:good/chain_map.txt good/trace.txt `awk "BEGIN { print 2 * $(SCAN_PERIOD_NS) }"`" \
+	            "map:short_map.txt good/trace.txt $(SCAN_PERIOD_NS)" \
+	            "order:rotated/chain_map.txt rotated/trace.txt $(SCAN_PERIOD_NS)"; do \
+	  name=$${case%%:*}; read -r map trace period <<< "$${case#*:}"; \
+	  tclsh tests/scan/scan_check.tcl -map $(SCAN_SELFTEST)/$$map -trace $(SCAN_SELFTEST)/$$trace \
+	    -period $$period > $(SCAN_SELFTEST)/$$name.txt; run=$$?; \
+	  if [ $$run -eq 1 ] && grep -q '^FAIL' $(SCAN_SELFTEST)/$$name.txt; then \
+	    echo "PASS  bad $$name refused: `grep '^FAIL' $(SCAN_SELFTEST)/$$name.txt | head -1 | cut -c7-`"; \
+	  else \
+	    echo "FAIL  bad $$name not refused (exit $$run)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- stuck cell
-# For each stuck value: a flush run that must fail on the injected chain
-# alone, then the diagnosis captures with and without the fault, and the
-# location from the two unloads.
-SCAN_LOCATE := $(SCAN_SIM)/locate
+# For each injected cell and stuck value: a flush run that must fail on the
+# injected chain alone, then the diagnosis captures with and without the
+# fault, and the location from the two unloads. The last step feeds the
+# check two bad inputs, which it must refuse.
+#
+# A gate-level run is no faster on more threads, so the runs take one
+# thread each and SCAN_LOCATE_JOBS of them run at once.
+SCAN_LOCATE_JOBS      ?= $(THREADS)
+SCAN_LOCATE_PARTITION := $(SCAN_SIM)/locate_partition
+SCAN_LOCATE_ENGINE    := $(SCAN_SIM)/locate_engine
+SCAN_LOCATE_RUN        = SIM_RUN="$(SIM) $(SIM_OPTS)" SIM_TOP="$(SIM_TOP)" tests/scan/scan_locate.sh \
+                         -period $(SCAN_PERIOD_NS) -patterns $(SCAN_PATTERNS) -jobs $(SCAN_LOCATE_JOBS) -selftest
 
-scan-locate-partition: $(CELL_MODELS)
-	rm -rf $(SCAN_LOCATE) && mkdir -p $(SCAN_LOCATE)
-	cp $(SCAN_PARTITION_NETLIST) $(SCAN_LOCATE)/pfe_partition.v
-	cp $(SCAN_PARTITION_CHAINS) $(SCAN_LOCATE)/scan_chains.txt
-	tclsh tests/scan/scan_bench.tcl -out $(SCAN_LOCATE)/reference -netlist $(SCAN_LOCATE)/pfe_partition.v \
-	  -chains $(SCAN_LOCATE)/scan_chains.txt -macros "$(MACRO_MODELS)" -patterns $(SCAN_PATTERNS)
-	$(call sim_files,$(SCAN_LOCATE)/reference/files.f,$(SCAN_LOCATE)/pfe_partition.v, \
-	  tests/scan/scan_tb.sv,$(SCAN_LOCATE)/reference)
-	for value in 0 1; do \
-	  run=$(SCAN_LOCATE)/stuck_at_$$value; \
-	  tclsh tests/scan/scan_bench.tcl -out $$run -netlist $(SCAN_LOCATE)/pfe_partition.v \
-	    -chains $(SCAN_LOCATE)/scan_chains.txt -macros "$(MACRO_MODELS)" -patterns $(SCAN_PATTERNS) \
-	    -fault $(SCAN_FAULT_CHAIN):$(SCAN_FAULT_POSITION):$$value || exit 1; \
-	  printf '%s\n' $(SIM_MODELS) $(SCAN_LOCATE)/pfe_partition.v tests/scan/scan_tb.sv \
-	    +incdir+$$run > $$run/files.f; \
-	  echo "---- stuck at $$value: flush"; \
-	  $(SIM) $(SIM_OPTS) -f $$run/files.f $(SIM_TOP) scan_tb +trace=$$run/flush.txt \
-	    > $$run/flush.log 2>&1 || { tail -20 $$run/flush.log; exit 1; }; \
-	  tclsh tests/scan/scan_check.tcl -map $$run/chain_map.txt -trace $$run/flush.txt \
-	    -diagnosis $$run/diagnosis.args || exit 1; \
-	  echo "---- stuck at $$value: diagnosis `cat $$run/diagnosis.args`"; \
-	  $(SIM) $(SIM_OPTS) -f $(SCAN_LOCATE)/reference/files.f $(SIM_TOP) scan_tb \
-	    +trace=$$run/reference.txt `cat $$run/diagnosis.args` \
-	    > $$run/reference.log 2>&1 || { tail -20 $$run/reference.log; exit 1; }; \
-	  $(SIM) $(SIM_OPTS) -f $$run/files.f $(SIM_TOP) scan_tb \
-	    +trace=$$run/diagnosis.txt `cat $$run/diagnosis.args` \
-	    > $$run/diagnosis.log 2>&1 || { tail -20 $$run/diagnosis.log; exit 1; }; \
-	  tclsh tests/scan/scan_check.tcl -map $$run/chain_map.txt -trace $$run/diagnosis.txt \
-	    -reference $$run/reference.txt \
-	    -fault $(SCAN_FAULT_CHAIN):$(SCAN_FAULT_POSITION):$$value || exit 1; \
-	done
+.PHONY: scan-locate-partition-runs scan-locate-engine-runs
+
+scan-locate-partition scan-locate-engine: $(CELL_MODELS)
+	$(MAKE) --no-print-directory $@-runs THREADS=1 SCAN_LOCATE_JOBS=$(SCAN_LOCATE_JOBS)
+
+scan-locate-partition-runs:
+	rm -rf $(SCAN_LOCATE_PARTITION) && mkdir -p $(SCAN_LOCATE_PARTITION)
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_LOCATE_PARTITION)/pfe_partition.v
+	cp $(SCAN_PARTITION_CHAINS) $(SCAN_LOCATE_PARTITION)/scan_chains.txt
+	$(SCAN_LOCATE_RUN) -out $(SCAN_LOCATE_PARTITION) -faults "$(SCAN_PARTITION_FAULTS)" \
+	  -files "$(SIM_MODELS) $(SCAN_LOCATE_PARTITION)/pfe_partition.v" -- \
+	  -netlist $(SCAN_LOCATE_PARTITION)/pfe_partition.v -chains $(SCAN_LOCATE_PARTITION)/scan_chains.txt \
+	  -macros "$(MACRO_MODELS)" | tee $(SCAN_LOCATE_PARTITION)/result.txt
+
+scan-locate-engine-runs:
+	rm -rf $(SCAN_LOCATE_ENGINE) && mkdir -p $(SCAN_LOCATE_ENGINE)
+	cp $(SCAN_ENGINE_NETLIST) $(SCAN_LOCATE_ENGINE)/pfe_engine.v
+	cp $(SCAN_ENGINE_CHAINS) $(SCAN_LOCATE_ENGINE)/scan_chains.txt
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_LOCATE_ENGINE)/pfe_partition.v
+	cp $(SCAN_PARTITION_CHAINS) $(SCAN_LOCATE_ENGINE)/partition_chains.txt
+	$(SCAN_LOCATE_RUN) -out $(SCAN_LOCATE_ENGINE) -faults "$(SCAN_ENGINE_FAULTS)" \
+	  -files "$(SIM_MODELS) $(SCAN_LOCATE_ENGINE)/pfe_partition.v $(SCAN_LOCATE_ENGINE)/pfe_engine.v" -- \
+	  -netlist $(SCAN_LOCATE_ENGINE)/pfe_engine.v -chains $(SCAN_LOCATE_ENGINE)/scan_chains.txt \
+	  -partition-netlist $(SCAN_LOCATE_ENGINE)/pfe_partition.v \
+	  -partition-chains $(SCAN_LOCATE_ENGINE)/partition_chains.txt \
+	  -macros "$(MACRO_MODELS)" | tee $(SCAN_LOCATE_ENGINE)/result.txt
 
 # ---------------------------------------------------------------- four-state reset
 xcheck-partition: $(CELL_MODELS)
@@ -162,9 +212,9 @@ xcheck-selftest: $(CELL_MODELS)
 	  echo "xcheck-selftest: the check failed on the edited netlist as expected"
 
 # ---------------------------------------------------------------- model and faulty macro
-# The reference model on its own, and the memory test with a node bank
-# stuck at 1 in the last row that March C- reads: from the start, and only
-# from the last element on.
+# The reference model on its own, and the memory test on the RTL with a node
+# bank stuck at 1 in the last row that March C- reads: from the start, and
+# only from the last element on.
 BENCH_DIR   := build/bench_sim
 RTL_FILES    = rtl/pfe_pkg.sv $(filter-out rtl/pfe_pkg.sv,$(wildcard rtl/*.sv))
 FAULT_FILES  = $(RTL_FILES) tests/cases/fakeram_256x64_stuck.sv sim/macros/fakeregfile_128x64.sv \
@@ -190,3 +240,48 @@ mbist-fault:
 	    || { tail -5 $(BENCH_DIR)/fault_$$mode.log; exit 1; }; \
 	  echo "mbist-fault $$mode: BENCH PASS"; \
 	done
+
+# ---------------------------------------------------------------- memory test on the netlist
+# March C- through the TAP on the engine's netlist with the partition's
+# linked in. Each case is FAULT:NODE_BANK_MODEL:OUTCOME: clean macros, then
+# the stuck node bank from the start and from the last element on. The last
+# case is a bad input, the stuck node bank with the bench told that the
+# macros are clean, and the bench must fail it. Every run must read done
+# within MBIST_CYCLE_LIMIT core_clk cycles, counted from the instruction
+# scan (the specification's limit for the final netlist).
+MBIST_PARTITION_NETLIST ?= build/pfe_partition/6_final.v
+MBIST_ENGINE_NETLIST    ?= build/pfe_engine/6_final.v
+MBIST_CYCLE_LIMIT       ?= 40000
+MBIST_GATE_CASES        ?= none:clean:pass early:stuck:pass late:stuck:pass none:stuck:fail
+MBIST_GATE              := $(BENCH_DIR)/mbist_gate
+
+.PHONY: mbist-gate
+
+mbist-gate: $(CELL_MODELS)
+	rm -rf $(MBIST_GATE) && mkdir -p $(MBIST_GATE)
+	cp $(MBIST_PARTITION_NETLIST) $(MBIST_GATE)/pfe_partition.v
+	cp $(MBIST_ENGINE_NETLIST) $(MBIST_GATE)/pfe_engine.v
+	@status=0; \
+	for case in $(MBIST_GATE_CASES); do \
+	  IFS=: read -r fault node_bank outcome <<< "$$case"; \
+	  if [ $$node_bank = clean ]; then model=sim/macros/fakeram_256x64.sv; \
+	  else model=tests/cases/fakeram_256x64_stuck.sv; fi; \
+	  name=$(MBIST_GATE)/$${fault}_$$node_bank; \
+	  printf '%s\n' $(CELL_MODELS) $(wildcard sim/cells/*.sv) $$model sim/macros/fakeregfile_128x64.sv \
+	    model/pfe_model_pkg.sv $(MBIST_GATE)/pfe_partition.v $(MBIST_GATE)/pfe_engine.v \
+	    tb/pfe_mbist_fault_tb.sv > $$name.f; \
+	  $(SIM) $(SIM_OPTS) -f $$name.f $(SIM_TOP) pfe_mbist_fault_tb +fault=$$fault \
+	    +cycle_limit=$(MBIST_CYCLE_LIMIT) > $$name.log 2>&1; run=$$?; \
+	  passed=0; \
+	  if [ $$run -eq 0 ] && grep -qx 'BENCH PASS' $$name.log && ! grep -q 'BENCH FAIL' $$name.log; then passed=1; fi; \
+	  echo "---- fault=$$fault, $$node_bank node bank model"; \
+	  sed -n 's/^\(FIGURE\|BENCH FAIL\) /      /p' $$name.log; \
+	  if [ $$outcome = pass ] && [ $$passed = 1 ]; then \
+	    echo "PASS  mbist-gate fault=$$fault, $$node_bank node bank model"; \
+	  elif [ $$outcome = fail ] && [ $$passed = 0 ] && grep -q '^BENCH FAIL fail bits' $$name.log; then \
+	    echo "PASS  mbist-gate bad input (stuck node bank, clean expected) refused"; \
+	  else \
+	    tail -5 $$name.log; echo "FAIL  mbist-gate fault=$$fault, $$node_bank node bank model (exit $$run)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

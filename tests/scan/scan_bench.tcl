@@ -5,7 +5,10 @@
 # tclsh scan_bench.tcl -out DIR -netlist FILE -chains FILE
 #                      ?-partition-netlist FILE -partition-chains FILE?
 #                      ?-macros "MODEL.sv ..."? ?-patterns N?
-#                      ?-fault CHAIN:POSITION:VALUE?
+#                      ?-fault CHAIN:POSITION:VALUE | CHAIN:PART:INDEX:VALUE?
+#
+# A fault given by part counts its index within the part (head, tail or
+# u_partition_N), where "last" names the part's last cell.
 
 array set option {
   -out               ""
@@ -261,9 +264,30 @@ if {[llength $macro_paths] > 0} {
 }
 
 # Stuck cell: the cell's QN is forced from time 0, in shift and capture alike.
+proc part_position {cells part index} {
+  set positions [lsearch -all -index 0 -exact $cells $part]
+  if {$index eq "last"} {
+    return [lindex $positions end]
+  }
+  if {![string is integer -strict $index]} {
+    return ""
+  }
+  return [lindex $positions $index]
+}
+
 if {$option(-fault) ne ""} {
-  lassign [split $option(-fault) :] chain position value
-  set cell [lindex $chains $chain $position]
+  set fields [split $option(-fault) :]
+  set position ""
+  switch [llength $fields] {
+    3 {
+      lassign $fields chain position value
+    }
+    4 {
+      lassign $fields chain part index value
+      set position [part_position [lindex $chains $chain] $part $index]
+    }
+  }
+  set cell [expr {$position eq "" ? "" : [lindex $chains $chain $position]}]
   if {$cell eq "" || $value ni {0 1}} {
     puts stderr "scan_bench: no chain cell for fault $option(-fault)"
     exit 1
@@ -272,8 +296,28 @@ if {$option(-fault) ne ""} {
   puts $dut "initial begin"
   puts $dut "  force dut.[lindex $cell 1].QN = 1'b$value;"
   puts $dut "end"
+
+  set channel [open [file join $option(-out) fault.args] w]
+  puts $channel "$chain:$position:$value"
+  close $channel
+  puts "scan_bench: fault at chain $chain position $position ([lindex $cell 0], [lindex $cell 2]) stuck at $value"
 }
 close $dut
+
+# Every chain cell's output, read by the bench after the order load. Each
+# row lists position 0 first.
+set cells_file [open [file join $option(-out) scan_cells.svh] w]
+puts $cells_file "task automatic dump_cells(int trace);"
+set chain 0
+foreach cells $chains {
+  set outputs [lmap cell $cells {string cat "dut." [lindex $cell 1] ".QN"}]
+  puts $cells_file "  \$fdisplay(trace, \"cells $chain %b\", \{"
+  puts $cells_file "    [join $outputs ",\n    "]"
+  puts $cells_file "  \});"
+  incr chain
+}
+puts $cells_file "endtask"
+close $cells_file
 
 set map [open [file join $option(-out) chain_map.txt] w]
 puts $map "# chain position part instance"

@@ -1,8 +1,8 @@
 # ============================================================================
-# scan_check.tcl : flush results, chain lengths and stuck-cell location
+# scan_check.tcl : flush, chain order and stuck-cell location
 # ============================================================================
 #
-# tclsh scan_check.tcl -map CHAIN_MAP -trace TRACE
+# tclsh scan_check.tcl -map CHAIN_MAP -trace TRACE ?-period NS?
 #                      ?-diagnosis FILE?
 #                      ?-reference GOOD_TRACE -fault CHAIN:POSITION:VALUE?
 
@@ -12,6 +12,7 @@ array set option {
   -reference ""
   -diagnosis ""
   -fault     ""
+  -period    ""
   -balance   0.02
 }
 foreach {name value} $argv {
@@ -62,13 +63,18 @@ if {$chains == 0} {
 }
 
 # A trace row holds the phase, then scan_in and scan_out with chain 0 as the
-# last character.
+# last character. A "cells" row holds a chain and its cells as read after
+# the order load, position 0 first.
 proc read_trace {path} {
   set rows {}
   foreach line [read_lines $path] {
     if {[llength $line] != 3} {
       result 0 "$path: bad trace row '$line'"
       finish
+    }
+    if {[lindex $line 0] eq "cells"} {
+      dict set ::read_cells [lindex $line 1] [lindex $line 2]
+      continue
     }
     lappend rows $line
   }
@@ -84,14 +90,25 @@ proc bit {row column chain} {
   return [string index $bits [expr {[string length $bits] - 1 - $chain}]]
 }
 
+set read_cells [dict create]
 set rows [read_trace $option(-trace)]
 
-# The flush part of the trace ends at the first load.
-set flush_end [llength $rows]
-for {set n 0} {$n < [llength $rows]} {incr n} {
-  if {[lindex $rows $n 0] eq "load"} {
-    set flush_end $n
-    break
+# ---------------------------------------------------------------- shift period
+# The testbench measures its clock and writes the period into the trace header.
+if {$option(-period) ne ""} {
+  set period ""
+  set channel [open $option(-trace) r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^#\s*shift_period_ns\s+(\S+)} $line -> period]} {
+      break
+    }
+  }
+  close $channel
+  if {$period eq ""} {
+    result 0 "$option(-trace): no shift period recorded"
+  } else {
+    result [expr {abs($period - $option(-period)) < 0.001}] [format \
+      "shift clock period %.3f ns (%.1f MHz), set %s ns" $period [expr {1000.0 / $period}] $option(-period)]
   }
 }
 
@@ -99,9 +116,9 @@ for {set n 0} {$n < [llength $rows]} {incr n} {
 # A bit shifted in at step n leaves scan_out at step n + L, inverted once
 # for each of the L flops. Only steps whose input is part of the flush are
 # compared, so the first L steps from the unknown start are not.
-proc flush_results {rows flush_end chain length} {
+proc flush_results {rows flush_end chain length read} {
   set parity [expr {$length % 2}]
-  foreach phase {zeros ones lone_one lone_zero} {
+  foreach phase {zeros ones lone_one lone_zero order} {
     dict set checked $phase 0
     dict set wrong $phase 0
   }
@@ -132,14 +149,31 @@ proc flush_results {rows flush_end chain length} {
     lappend seen $steps
   }
 
-  set total 0
+  # Order: after the last shift of the order load at step m, the cell at
+  # position p holds the bit shifted in at step m - p, inverted once for
+  # each of the p + 1 flops up to and including it.
+  set last_order [lindex [lsearch -all -index 0 $rows order] end]
+  set misplaced 0
+  if {$last_order eq "" || [string length $read] != $length} {
+    set misplaced $length
+  } else {
+    for {set position 0} {$position < $length} {incr position} {
+      set source [lindex $rows [expr {$last_order - $position}]]
+      if {[lindex $source 0] ne "order"
+          || [string index $read $position] ne ([bit $source 1 $chain] ^ (($position + 1) % 2))} {
+        incr misplaced
+      }
+    }
+  }
+
+  set total $misplaced
   foreach phase {zeros ones lone_one lone_zero} {
     incr total [dict get $wrong $phase]
   }
   set pass [expr {$total == 0 && [lindex $seen 0] eq $length && [lindex $seen 1] eq $length}]
-  set text [format "chain %2d  length %4d  zeros %d/%d  ones %d/%d  lone one %s  lone zero %s  (wrong/compared, shifts)" \
+  set text [format "chain %2d  length %4d  zeros %d/%d  ones %d/%d  lone one %s  lone zero %s  order %d/%d  (wrong/compared, shifts, wrong/cells)" \
     $chain $length [dict get $wrong zeros] [dict get $checked zeros] \
-    [dict get $wrong ones] [dict get $checked ones] {*}$seen]
+    [dict get $wrong ones] [dict get $checked ones] {*}$seen $misplaced $length]
 
   # A chain that shows one constant value through both flushes is stuck.
   set distinct [lsort -unique $values]
@@ -154,11 +188,16 @@ proc flush_end {rows} {
 
 set results {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend results [flush_results $rows [flush_end $rows] $chain [llength [dict get $cells $chain]]]
+  set read ""
+  if {[dict exists $read_cells $chain]} {
+    set read [dict get $read_cells $chain]
+  }
+  lappend results [flush_results $rows [flush_end $rows] $chain [llength [dict get $cells $chain]] $read]
 }
 
 # ---------------------------------------------------------------- flush and lengths
-if {$option(-reference) eq ""} {
+# A diagnosis run lists only the chains that fail.
+if {$option(-reference) eq "" && $option(-diagnosis) eq ""} {
   set measured {}
   foreach entry $results {
     lassign $entry pass text seen
@@ -173,10 +212,17 @@ if {$option(-reference) eq ""} {
     set longest  [tcl::mathfunc::max {*}$measured]
     set spread   [expr {double($longest - $shortest) / $shortest}]
     result [expr {$spread <= $option(-balance)}] [format \
-      "chain lengths seen %d to %d, spread %.2f%% (limit %.0f%%)" \
-      $shortest $longest [expr {100.0 * $spread}] [expr {100.0 * $option(-balance)}]]
+      "%d chains, lengths seen %d to %d, spread %.2f%% (limit %.0f%%)" \
+      $chains $shortest $longest [expr {100.0 * $spread}] [expr {100.0 * $option(-balance)}]]
   } else {
     result 0 "chain lengths seen on [llength $measured] of $chains chains only"
+  }
+} elseif {$option(-diagnosis) ne ""} {
+  foreach entry $results {
+    lassign $entry pass text
+    if {!$pass} {
+      puts "      $text"
+    }
   }
 }
 
@@ -202,7 +248,6 @@ if {$option(-diagnosis) ne ""} {
     result 0 "no flush failed, nothing to diagnose"
     finish
   }
-  set failures 0
   if {[dict size $stuck] != 1 || [llength $failing] != 1} {
     result 0 "[llength $failing] chains fail, [dict size $stuck] with a constant scan_out: not a single stuck cell"
     finish
@@ -223,14 +268,15 @@ if {$option(-reference) eq ""} {
 
 # ---------------------------------------------------------------- location
 # The method of "Scan chain fault diagnosis", chapter 3 of a thesis on IDDQ
-# testing, section 3.3, with a capture as the parallel load. After a capture, unload step j shows the cell j places ahead of
-# scan_out, and from the stuck cell on every step shows the stuck value, so
-# the last step that shows anything else bounds the distance from below.
-# The diagnosis load leaves every cell as it would be without the fault,
-# so only the stuck cell can capture differently, and the first step that
-# differs from the fault-free unload bounds the distance from above. The
-# cell is located where both bounds meet. A cell that holds its value in
-# every capture leaves a range.
+# testing, section 3.3, with a capture as the parallel load. After a
+# capture, unload step j shows the cell j places ahead of scan_out, and
+# from the stuck cell on every step shows the stuck value, so the last step
+# that shows anything else bounds the distance from below. The diagnosis
+# load leaves every cell as it would be without the fault, so only the
+# stuck cell can capture differently, and the first step that differs from
+# the fault-free unload bounds the distance from above. The cell is located
+# where both bounds meet. A cell that holds its value in every capture
+# leaves a range, and the run fails, as it does without any difference.
 set reference [read_trace $option(-reference)]
 if {[llength $reference] != [llength $rows]} {
   result 0 "trace lengths differ: [llength $rows] and [llength $reference] steps"
@@ -280,16 +326,18 @@ if {$distance < $nearest} {
   result 0 "chain $chain: a capture differs at step $distance, ahead of the constant tail at $nearest"
   finish
 }
-if {$distance > $nearest} {
-  result 0 "chain $chain: stuck cell between positions [expr {$last - $distance}] and\
-[expr {$last - $nearest}]; $injected"
-  finish
-}
 
-set position [expr {$last - $distance}]
-set value    [expr {$level ^ ($distance % 2)}]
-lassign [lindex [dict get $cells $chain] $position] part instance
-result [expr {$chain == $fault_chain && $position == $fault_position && $value == $fault_value}] \
-  "located chain $chain position $position ($part, $instance) stuck at $value,\
-$distance cells ahead of scan_out; $injected"
+# A range is a miss, even where it holds the injected cell.
+set low  [expr {$last - $distance}]
+set high [expr {$last - $nearest}]
+if {$low == $high} {
+  set value [expr {$level ^ ($distance % 2)}]
+  lassign [lindex [dict get $cells $chain] $low] part instance
+  result [expr {$chain == $fault_chain && $low == $fault_position && $value == $fault_value}] \
+    "located chain $chain position $low ($part, $instance) stuck at $value, exact; $injected"
+} else {
+  set parts [lsort -unique [lmap cell [lrange [dict get $cells $chain] $low $high] {lindex $cell 0}]]
+  result 0 "chain $chain: stuck cell only within positions $low to $high ([join $parts {, }]),\
+[expr {$high - $low + 1}] cells; $injected"
+}
 finish

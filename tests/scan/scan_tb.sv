@@ -18,23 +18,32 @@ module scan_tb;
   logic [STIMULUS-1:0] stimulus = '0;
 
   `include "scan_dut.svh"
+  `include "scan_cells.svh"
 
-  // shift clock, 100 MHz
-  always #5 core_clk = ~core_clk;
+  // shift clock
+  realtime period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("shift_period_ns=%f", period) || period <= 0.0) begin
+      $fatal(1, "scan_tb: no +shift_period_ns=PERIOD");
+    end
+    forever #(period / 2) core_clk = ~core_clk;
+  end
 
   int          trace;
   string       phase;
   logic [31:0] lfsr = 32'h1d87_2b41;
 
-  // One clock. Inputs change on the falling edge and scan_out is recorded
-  // 1 ns before the rising edge, which shifts or, with enable low, captures.
+  // One clock. Inputs change on the falling edge and scan_out is recorded a
+  // quarter period before the rising edge, which shifts or, with enable low,
+  // captures.
   task automatic step(input logic [CHAINS-1:0] bits, input logic enable = 1'b1,
                       input logic [STIMULUS-1:0] inputs = '0);
     @(negedge core_clk);
     scan_in  = bits;
     scan_en  = enable;
     stimulus = inputs;
-    #4;
+    #(period / 4);
     $fdisplay(trace, "%s %b %b", phase, scan_in, scan_out);
   endtask
 
@@ -62,6 +71,15 @@ module scan_tb;
       $fatal(1, "scan_tb: cannot write %s", path);
     end
 
+    // shift period as run, between two rising edges
+    begin
+      realtime first;
+      @(posedge core_clk);
+      first = $realtime;
+      @(posedge core_clk);
+      $fdisplay(trace, "# shift_period_ns %.3f", $realtime - first);
+    end
+
     // flush tests
     phase = "zeros";
     repeat (LONGEST + MARGIN) step('0);
@@ -75,6 +93,14 @@ module scan_tb;
     step('0);
     phase = "ones";
     repeat (LONGEST + MARGIN) step('1);
+
+    // Order load: random bits fill every chain, and each cell is read after
+    // the last shift, so that the check can compare it with the order file.
+    phase = "order";
+    repeat (LONGEST) step(random_bits());
+    @(posedge core_clk);
+    #(period / 4);
+    dump_cells(trace);
 
     // Diagnosis loads: the failing chain is filled with the flush value
     // that matches its stuck cell, so the cells behind the fault hold the
