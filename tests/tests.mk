@@ -12,6 +12,11 @@ XCHECK_ENGINE_NETLIST    ?= build/pfe_engine/1_synth.v
 SCAN_PERIOD_NS ?= 10
 SCAN_PATTERNS  ?= 32
 
+# Loads and capture cycles a load of the runs that compare the candidate
+# cells of a range
+SCAN_RESOLVE_PATTERNS ?= 64
+SCAN_RESOLVE_CAPTURES ?= 16
+
 # Injected stuck cells, as CHAIN:POSITION or CHAIN:PART:INDEX. The engine's
 # cells are named by part, so that they stay in their segment when the head
 # and tail are cut again. The list holds the first cell of a chain, cells
@@ -137,7 +142,8 @@ SCAN_LOCATE_JOBS      ?= $(THREADS)
 SCAN_LOCATE_PARTITION := $(SCAN_SIM)/locate_partition
 SCAN_LOCATE_ENGINE    := $(SCAN_SIM)/locate_engine
 SCAN_LOCATE_RUN        = SIM_RUN="$(SIM) $(SIM_OPTS)" SIM_TOP="$(SIM_TOP)" tests/scan/scan_locate.sh \
-                         -period $(SCAN_PERIOD_NS) -patterns $(SCAN_PATTERNS) -jobs $(SCAN_LOCATE_JOBS) -selftest
+                         -period $(SCAN_PERIOD_NS) -patterns $(SCAN_PATTERNS) -jobs $(SCAN_LOCATE_JOBS) \
+                         -resolve-patterns $(SCAN_RESOLVE_PATTERNS) -resolve-captures $(SCAN_RESOLVE_CAPTURES) -selftest
 
 .PHONY: scan-locate-partition-runs scan-locate-engine-runs
 

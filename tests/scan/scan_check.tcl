@@ -4,7 +4,8 @@
 #
 # tclsh scan_check.tcl -map CHAIN_MAP -trace TRACE ?-period NS?
 #                      ?-diagnosis FILE?
-#                      ?-reference GOOD_TRACE -fault CHAIN:POSITION:VALUE?
+#                      ?-reference GOOD_TRACE -fault CHAIN:POSITION:VALUE ?-range FILE??
+#                      ?-candidates "POSITION:TRACE ..." -fault CHAIN:POSITION:VALUE?
 
 array set option {
   -map       ""
@@ -13,6 +14,8 @@ array set option {
   -diagnosis ""
   -fault     ""
   -period    ""
+  -range     ""
+  -candidates ""
   -balance   0.02
 }
 foreach {name value} $argv {
@@ -197,7 +200,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # ---------------------------------------------------------------- flush and lengths
 # A diagnosis run lists only the chains that fail.
-if {$option(-reference) eq "" && $option(-diagnosis) eq ""} {
+if {$option(-reference) eq "" && $option(-diagnosis) eq "" && $option(-candidates) eq ""} {
   set measured {}
   foreach entry $results {
     lassign $entry pass text seen
@@ -259,6 +262,62 @@ if {$option(-diagnosis) ne ""} {
   puts $channel "+diagnose_chain=$chain +diagnose_fill=$fill"
   close $channel
   result 1 "stuck cell detected on chain $chain only, scan_out constant $level, diagnosis fill $fill"
+  finish
+}
+
+# ---------------------------------------------------------------- candidates
+# Each candidate trace comes from the same bench with the stuck cell put at
+# that position. A candidate stays when no unload bit that both runs know
+# differs from the observed trace. The cell is located when one stays.
+if {$option(-candidates) ne ""} {
+  if {[dict size $stuck] != 1} {
+    result 0 "chains with a constant scan_out: [dict size $stuck], not one"
+    finish
+  }
+  set chain  [lindex [dict keys $stuck] 0]
+  set level  [dict get $stuck $chain]
+  set last   [expr {[llength [dict get $cells $chain]] - 1}]
+  lassign [split $option(-fault) :] fault_chain fault_position fault_value
+  set injected "injected chain $fault_chain position $fault_position stuck at $fault_value"
+
+  set staying {}
+  foreach candidate $option(-candidates) {
+    lassign [split $candidate :] position path
+    set trace [read_trace $path]
+    if {[llength $trace] != [llength $rows]} {
+      result 0 "$path: [llength $trace] steps, observed [llength $rows]"
+      finish
+    }
+    set differing 0
+    set compared  0
+    foreach observed $rows simulated $trace {
+      foreach seen [split [lindex $observed 2] ""] model [split [lindex $simulated 2] ""] {
+        if {$seen in {0 1} && $model in {0 1}} {
+          incr compared
+          if {$seen ne $model} {
+            incr differing
+          }
+        }
+      }
+    }
+    lassign [lindex [dict get $cells $chain] $position] part instance
+    puts [format "      candidate position %4d (%s, %s): %d of %d bits differ" \
+      $position $part $instance $differing $compared]
+    if {$differing == 0} {
+      lappend staying $position
+    }
+  }
+
+  if {[llength $staying] != 1} {
+    result 0 "chain $chain: [llength $staying] candidates stay ([join $staying {, }]); $injected"
+    finish
+  }
+  set position [lindex $staying 0]
+  set value    [expr {$level ^ (($last - $position) % 2)}]
+  lassign [lindex [dict get $cells $chain] $position] part instance
+  result [expr {$chain == $fault_chain && $position == $fault_position && $value == $fault_value}] \
+    "located chain $chain position $position ($part, $instance) stuck at $value,\
+one candidate of [llength $option(-candidates)] stays; $injected"
   finish
 }
 
@@ -327,7 +386,8 @@ if {$distance < $nearest} {
   finish
 }
 
-# A range is a miss, even where it holds the injected cell.
+# A range is a miss, even where it holds the injected cell, unless the
+# caller goes on to compare candidates.
 set low  [expr {$last - $distance}]
 set high [expr {$last - $nearest}]
 if {$low == $high} {
@@ -337,7 +397,17 @@ if {$low == $high} {
     "located chain $chain position $low ($part, $instance) stuck at $value, exact; $injected"
 } else {
   set parts [lsort -unique [lmap cell [lrange [dict get $cells $chain] $low $high] {lindex $cell 0}]]
-  result 0 "chain $chain: stuck cell only within positions $low to $high ([join $parts {, }]),\
+  set text "chain $chain: stuck cell only within positions $low to $high ([join $parts {, }]),\
 [expr {$high - $low + 1}] cells; $injected"
+
+  # With -range the caller compares candidates, so the range is handed on.
+  if {$option(-range) ne ""} {
+    set channel [open $option(-range) w]
+    puts $channel "$chain $low $high $level $last"
+    close $channel
+    puts "RANGE $text"
+    exit 2
+  }
+  result 0 $text
 }
 finish

@@ -5,6 +5,7 @@
 #
 # scan_locate.sh -out DIR -faults "FAULT..." -files "MODEL_OR_NETLIST..."
 #                ?-period NS? ?-patterns N? ?-jobs N? ?-selftest?
+#                ?-resolve-patterns N -resolve-captures N?
 #                -- BENCH_OPTION...
 #
 # SIM_RUN holds the simulator command with its options and SIM_TOP the
@@ -19,6 +20,8 @@ period=10
 patterns=32
 jobs=1
 selftest=0
+resolve_patterns=64
+resolve_captures=16
 while [ $# -gt 0 ]; do
   case $1 in
     -out)      out=$2; shift 2 ;;
@@ -28,6 +31,8 @@ while [ $# -gt 0 ]; do
     -patterns) patterns=$2; shift 2 ;;
     -jobs)     jobs=$2; shift 2 ;;
     -selftest) selftest=1; shift ;;
+    -resolve-patterns) resolve_patterns=$2; shift 2 ;;
+    -resolve-captures) resolve_captures=$2; shift 2 ;;
     --)        shift; break ;;
     *)         echo "FAIL  scan_locate: unknown option $1"; exit 1 ;;
   esac
@@ -158,27 +163,86 @@ done
 run_queue
 
 # ---------------------------------------------------------------- location
+# A run that the bounds place only within a range goes on to the candidates.
 first_run=""
+ranged=()
 for run in "${runs[@]}"; do
-  echo "---- $(cat "$run/case.txt")"
-  sed -n 's/^scan_bench: fault at /      injected at /p' "$run/bench.log"
-  cat "$run/flush_check.txt"
+  {
+    echo "---- $(cat "$run/case.txt")"
+    sed -n 's/^scan_bench: fault at /      injected at /p' "$run/bench.log"
+    cat "$run/flush_check.txt"
+  } > "$run/location.txt"
   if [ ! -s "$run/reference.path" ] || grep -q '^FAIL' "$run/flush_check.txt"; then
-    tally 1
+    echo 1 > "$run/location.status"
     continue
   fi
   reference=$(cat "$run/reference.path")
-  if ! simulated "$reference" || ! simulated "$run/diagnosis.txt"; then
-    tally 1
+  if ! simulated "$reference" >> "$run/location.txt" || ! simulated "$run/diagnosis.txt" >> "$run/location.txt"; then
+    echo 1 > "$run/location.status"
     continue
   fi
+  rm -f "$run/range.txt"
   tclsh tests/scan/scan_check.tcl -map "$run/chain_map.txt" -trace "$run/diagnosis.txt" \
-    -reference "$reference" -fault "$(cat "$run/fault.args")" | tee "$run/result.txt"
-  status=${PIPESTATUS[0]}
-  tally "$status"
-  if [ "$status" -eq 0 ] && [ -z "$first_run" ]; then
+    -reference "$reference" -fault "$(cat "$run/fault.args")" -range "$run/range.txt" >> "$run/location.txt"
+  status=$?
+  echo $status > "$run/location.status"
+  if [ "$status" -eq 2 ] && [ -s "$run/range.txt" ]; then
+    ranged+=("$run")
+  elif [ "$status" -eq 0 ] && [ -z "$first_run" ]; then
     first_run=$run
   fi
+done
+
+# ---------------------------------------------------------------- candidates
+# For a range, the faulty netlist runs longer diagnosis loads with several
+# capture cycles each, and so does one bench for each cell of the range with
+# the stuck cell put there. The runs are compared bit for bit.
+resolve_args="+patterns=$resolve_patterns +captures=$resolve_captures"
+for run in "${ranged[@]}"; do
+  read -r chain low high level last < "$run/range.txt"
+  simulate "$run" "$run/resolve.txt" $(cat "$run/diagnosis.args") $resolve_args
+  for ((position = low; position <= high; position++)); do
+    candidate=$run/candidate_$position
+    mkdir -p "$candidate"
+    if tclsh tests/scan/scan_bench.tcl -out "$candidate" "${bench[@]}" -patterns "$patterns" \
+         -fault "$chain:$position:$(( level ^ ((last - position) % 2) ))" > "$candidate/bench.log" 2>&1; then
+      sim_files "$candidate"
+      simulate "$candidate" "$candidate/trace.txt" $(cat "$run/diagnosis.args") $resolve_args
+    fi
+  done
+done
+run_queue
+
+first_resolved=""
+for run in "${ranged[@]}"; do
+  read -r chain low high level last < "$run/range.txt"
+  status=0
+  candidates=()
+  simulated "$run/resolve.txt" >> "$run/location.txt" || status=1
+  for ((position = low; position <= high; position++)); do
+    simulated "$run/candidate_$position/trace.txt" >> "$run/location.txt" || status=1
+    candidates+=("$position:$run/candidate_$position/trace.txt")
+  done
+  if [ "$status" -eq 0 ]; then
+    echo "      $resolve_patterns loads of $resolve_captures captures, $(( high - low + 1 )) candidates" >> "$run/location.txt"
+    tclsh tests/scan/scan_check.tcl -map "$run/chain_map.txt" -trace "$run/resolve.txt" \
+      -candidates "${candidates[*]}" -fault "$(cat "$run/fault.args")" >> "$run/location.txt"
+    status=$?
+  fi
+  echo "$status" > "$run/location.status"
+  echo "${candidates[*]}" > "$run/candidates.txt"
+  if [ "$status" -eq 0 ] && [ -z "$first_resolved" ]; then
+    first_resolved=$run
+  fi
+done
+
+for run in "${runs[@]}"; do
+  cat "$run/location.txt"
+  status=$(cat "$run/location.status" 2>/dev/null || echo 1)
+  if [ "$status" -eq 2 ]; then
+    status=1
+  fi
+  tally "$status"
 done
 
 # ---------------------------------------------------------------- bad inputs
@@ -202,9 +266,11 @@ bad_input() {
 
 if [ "$selftest" -eq 1 ]; then
   echo "---- bad inputs"
-  if [ -z "$first_run" ]; then
+  if [ -z "$first_run" ] && [ -z "$first_resolved" ]; then
     echo "FAIL  no located run to take bad inputs from"
     tally 1
+  elif [ -z "$first_run" ]; then
+    echo "NOTE  no run was located by the bounds alone, so their two bad inputs were not run here"
   else
     injected=$(cat "$first_run/fault.args")
     last_chain=$(grep -v '^#' "$first_run/chain_map.txt" | cut -d' ' -f1 | sort -n | tail -1)
@@ -212,6 +278,25 @@ if [ "$selftest" -eq 1 ]; then
     bad_input "reference from the faulty run" "$first_run/diagnosis.txt" "$injected"
     bad_input "wrong chain" "$(cat "$first_run/reference.path")" \
       "$(( (chain + 1) % (last_chain + 1) )):$position:$value"
+  fi
+
+  # The candidate comparison must refuse a list from which the injected
+  # cell's own run is left out.
+  if [ -n "$first_resolved" ]; then
+    injected=$(cat "$first_resolved/fault.args")
+    IFS=: read -r chain position value <<< "$injected"
+    others=$(tr ' ' '\n' < "$first_resolved/candidates.txt" | grep -v "^$position:" | tr '\n' ' ')
+    log=$out/bad_candidates.log
+    tclsh tests/scan/scan_check.tcl -map "$first_resolved/chain_map.txt" -trace "$first_resolved/resolve.txt" \
+      -candidates "$others" -fault "$injected" > "$log" 2>&1
+    status=$?
+    if [ "$status" -eq 1 ] && grep -q '^FAIL' "$log"; then
+      echo "PASS  bad input, candidates without the injected cell, refused: $(grep '^FAIL' "$log" | head -1 | cut -c7-)"
+      tally 0
+    else
+      echo "FAIL  bad input, candidates without the injected cell, not refused (exit $status)"
+      tally 1
+    fi
   fi
 fi
 

@@ -60,6 +60,8 @@ module scan_tb;
     string               path;
     int                  chain;
     int                  fill;
+    int                  patterns = PATTERNS;
+    int                  captures = 1;
     logic [CHAINS-1:0]   bits;
     logic [STIMULUS-1:0] inputs;
 
@@ -105,21 +107,27 @@ module scan_tb;
     // Diagnosis loads: the failing chain is filled with the flush value
     // that matches its stuck cell, so the cells behind the fault hold the
     // same values with and without the fault, and the other chains get
-    // random values. Each unload shifts in the next load.
+    // random values. Each unload shifts in the next load. Runs that compare
+    // candidate cells take several capture cycles a load, each with new
+    // inputs, so that the registers behind an enable can change.
+    void'($value$plusargs("patterns=%d", patterns));
+    void'($value$plusargs("captures=%d", captures));
     if ($value$plusargs("diagnose_chain=%d", chain) && $value$plusargs("diagnose_fill=%d", fill)) begin
-      for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
+      for (int pattern = 0; pattern <= patterns; pattern++) begin
         phase = (pattern == 0) ? "load" : "unload";
         for (int i = 0; i < LONGEST; i++) begin
           bits = random_bits();
           bits[chain] = fill[0];
           step(bits);
         end
-        if (pattern < PATTERNS) begin
+        if (pattern < patterns) begin
           phase = "capture";
-          for (int i = 0; i < STIMULUS; i += CHAINS) begin
-            inputs = {inputs, random_bits()};
+          repeat (captures) begin
+            for (int i = 0; i < STIMULUS; i += CHAINS) begin
+              inputs = {inputs, random_bits()};
+            end
+            step(bits, 1'b0, inputs);
           end
-          step(bits, 1'b0, inputs);
         end
       end
     end
