@@ -19,13 +19,13 @@ are given in the Stirling-PFE Interface Specification, and the structure,
 clocking and budgets in the Stirling-PFE Specification.
 
 Each figure of this datasheet names the run that measured it
-(Stirling-PFE Runs, section 1). The headline figures below come from run
-R03, which built and signed off both levels in their present form. The
-pin positions and the other figures of later sections come from runs P06,
-R01 and E11, built before the engine reset, the TAP update edge and the
-partition outline took their present form, and are renewed with the
-release. Figures that rest on the SRAMs' typical-only
-model are marked as estimates (section 10).
+(Stirling-PFE Runs, section 1). Run R03 built and signed off both levels in
+their present form. The figures of every section come from its layouts and
+sign-off reports, its flat timing and scan flush, and the hand-off views
+written from its layouts. The exception is the memory-test count of the TAP
+testbench in section 7, which was measured on the netlists of runs R01 and
+E11 and is renewed with the release. Figures that rest on the SRAMs'
+typical-only model are marked as estimates (section 10).
 
 The main figures of the engine are listed below.
 
@@ -46,25 +46,27 @@ Power at the workload             184.5 mW, estimate         R03
 =================
 
 All signal pins lie on three edges of the outline. The table below gives
-each group with its edge, layer and position, in um from the engine's
-lower-left corner (LEF of run E11).
+each group with its edge, layer and the position of the pin centres, in um
+from the engine's lower-left corner (routed DEF of run R03, outline 282.96 x
+394.2 um).
 
 =========== ====== ===== ===== ================== ===============================
 Group       Edge   Layer Count Position           Pins
 =========== ====== ===== ===== ================== ===============================
-Header      west   M4    403   y 1.5 to 398.9     ``hdr_tdata``, ``hdr_tuser``,
+Header      west   M4    403   y 1.5 to 392.7     ``hdr_tdata``, ``hdr_tuser``,
                                                   ``hdr_tvalid``, ``hdr_tready``
-Header      west   M6    128   y 296.1 to 304.2   part of ``hdr_tdata``
-Reset       west   M4    1     y 199.7            ``core_rst_n``, beside
+Header      west   M6    128   y 291.6 to 299.7   part of ``hdr_tdata``
+Reset       west   M4    1     y 196.8            ``core_rst_n``, beside
                                                   ``hdr_tready``
-Verdict     east   M4    34    y 198.1 to 199.7   ``vrd_tvalid``, ``vrd_tready``,
+Verdict     east   M4    34    y 196.1 to 197.7   ``vrd_tvalid``, ``vrd_tready``,
                                                   ``vrd_tdata``
-Clock       south  M5    1     x 144.3            ``core_clk``, on the spine axis
-TAP         south  M5    5     x 141.6 to 143.2   ``tck``, ``tms``, ``tdi``,
+Clock       south  M5    1     x 141.5            ``core_clk``, on the spine axis
+TAP         south  M5    5     x 138.7 to 140.6   ``tck``, ``tms``, ``tdi``,
                                                   ``tdo``, ``trst_n``
-Scan        south  M5    33    x 139.8 to 148.7   ``scan_in``, ``scan_out``,
-                                                  ``scan_en``
-Test        south  M5    1     x 143.9            ``test_mode``
+Scan        south  M5    33    x 137.0 to 145.9   ``scan_in`` (x 137.0 to 137.7),
+                                                  ``scan_en`` (x 141.4),
+                                                  ``scan_out`` (x 145.2 to 145.9)
+Test        south  M5    1     x 140.7            ``test_mode``
 Supply      over   M9    --    under the bumps    ``VDD``, ``VSS`` straps
                                                   (section 9)
 =========== ====== ===== ===== ================== ===============================
@@ -74,9 +76,11 @@ the west column and the north margin, so that each group reaches the intake
 register at the spine in its own band. The verdict pins leave through the
 middle channel of the east column.
 
-The partitions route signals and supply on M1 to M6. The top routes signals
-on M1 to M7 and its supply grid on M8 and M9. No metal layer is left free
-above the engine, and chip wiring must route around its outline.
+In run R03 the partitions route signals and supply on M1 to M6. The top
+routes its signals on M2 to M7 and its supply grid on M8 and M9, with M1 and
+M2 rails, M5 straps and M7 straps down to the partitions' M6 supply pins.
+No metal layer is left free above the engine, and chip wiring must route
+around its outline.
 
 3 Clocks
 ========
@@ -102,31 +106,48 @@ top's registers. ``tck`` has a small separate tree at the south edge. The
 chip's clock controller selects the shift clock and gives the two at-speed
 pulses of launch-on-capture on the same pin (section 8).
 
-The clock figures at SS are listed below.
+The clock figures at SS are listed below. The flat timing links the
+partitions' netlists into the engine's and gives late arrivals with the 5%
+derate. The engine's sign-off reads the partitions as timing views and
+reports a mean arrival as the latency, and its figures are not comparable
+with the flat ones.
 
-=============================================== ==================== ======
+=============================================== ==================== ==================
 Figure                                          Value                Run
-=============================================== ==================== ======
-Insertion delay, pin to flops and macros        594.1 ps             E11
-Skew, engine-wide                               84.7 ps              E11
-Insertion at the port registers                 569.3 to 594.1 ps    E11
-=============================================== ==================== ======
+=============================================== ==================== ==================
+Insertion delay, pin to the latest flop or      584.8 ps, limit      R03, flat timing
+macro                                           595 ps
+Earliest flop or macro (``u_partition_5``)      488.2 ps             R03, flat timing
+Skew, engine-wide                               96.6 ps, limit       R03, flat timing
+                                                100 ps
+Insertion at the 1,096 port registers           570.1 to 584.8 ps    R03, flat timing
+``core_clk`` latency                            525.1 ps             R03, sign-off
+Clock skew                                      69.4 ps              R03, sign-off
+Port registers, largest distance from the       33.9 ps              R03, sign-off
+latency
+``tck`` latency                                 187.3 ps             R03, sign-off
+Clock slew, worst pin at TT                     24.3 ps              R03, sign-off
+=============================================== ==================== ==================
 
 The port registers are the ``core_rst_n`` pin register, the intake
 register, the ``hdr_tready`` register and the verdict output registers.
-Their branches are delayed into a window of 565 to 595 ps at SS, because
-the MAC and the packet buffer are built to the engine's insertion target of
-595 ps (Stirling-PFE Specification, section 9.3). The budgets of section 4
-assume neighbours built to that target. A neighbour whose registers are
-clocked later than the engine's port registers loses the difference on the
-paths that it launches and gains it on those that it captures.
+They must lie in a window of 565 to 595 ps at SS, because the MAC and the
+packet buffer are built to the engine's insertion target of 595 ps
+(Stirling-PFE Specification, section 9.3). Their branches are aimed at 565
+to 590 ps, so that the latest sink keeps at least 5 ps below the target. In
+run R03 the latest sink lies 10.2 ps below it. The budgets of section 4 assume
+neighbours built to that target. A neighbour whose registers are clocked
+later than the engine's port registers loses the difference on the paths
+that it launches and gains it on those that it captures.
 
 4 Port Budgets
 ==============
 
 Each budget is the share of the cycle that the neighbour takes outside the
 engine, counted from the mean clock arrival at the engine's registers. The
-budgets below are those of the Stirling-PFE Specification, section 10.
+budgets below are those of the Stirling-PFE Specification, section 10, and
+the stand-alone constraints written from the layouts of run R03 carry
+exactly these values.
 
 ============================== ============== ======== ======== ======================
 Ports                          Clock          Input    Output   Neighbour
@@ -149,8 +170,16 @@ budget to ``vrd_tready`` as an input, because each neighbour uses the same
 wires in both directions. The budgets assume a driver of the strength of
 the kit's ``BUFx4_ASAP7_75t_L`` on each input and a load of 4 fF on each
 output. ``scan_en`` is timed only in the ``shift`` mode and is a constant 0
-in the other modes. ``tdo`` and ``scan_out`` change after the falling edge
-of their clock, and their budgets count from that edge.
+in the other modes. In the ``func``, ``capture`` and ``mbist`` modes the
+constraints give ``scan_in`` and ``scan_out`` half a ``core_clk`` period
+(555.5 ps) in place of 5 ns. ``tdo`` and ``scan_out`` change after the
+falling edge of their clock, and their budgets count from that edge.
+
+The reference arrival is taken at one register. The flat timing of run R03
+counts from ``u_intake.skid_data[199]``, the port register nearest the
+port registers' mean arrival of 542.7 ps at SS (the middle of the early and
+late edge). The engine's stand-alone constraints count from the register
+nearest the mean over the top's own registers (section 11).
 
 ``core_rst_n`` feeds only the first register of the reset pipeline, placed
 at the west edge beside the pin, and ``hdr_tready`` is the output of a
@@ -277,14 +306,22 @@ From an idle engine, done reads 1 at every Capture-DR that follows the
 Update-DR writing run = 1 by at least 2,635 ``core_clk`` cycles and 3 ``tck``
 periods. The fail bits are static once done reads 1, and a fail bit of 1
 means failed or not yet passed. The measured figures are listed below. The
-specification's limit for the second is 40,000 cycles.
+specification's limit for the cycle counts is 40,000 cycles.
 
-============================================ ============= ======================
-Figure                                       Value         Run
-============================================ ============= ======================
-Update-DR writing run = 1 to done, idle      2,990 ns      E11, bench
-Update-DR to reading done, final netlist     3,897 cycles  R01, gate-level bench
-============================================ ============= ======================
+============================================ ============== =========================
+Figure                                       Value          Run
+============================================ ============== =========================
+Update-DR writing run = 1 to done, idle      2,970 ns       R03, bench on the RTL and
+                                                            the routed netlists
+Update-DR to reading done                    3,897 cycles   R03, bench on the RTL and
+                                                            the routed netlists
+IR scan to the read that shows done, TAP     6,568 cycles,  T01, on the netlists of
+testbench reading every 71 ``tck`` cycles    365 ``tck``    runs R01 and E11
+============================================ ============== =========================
+
+The TAP testbench of run T01 sees done only at its fourth read, so its count
+is set by the read period and not by the rise of done (Run T01: Scan and
+Memory Tests on the Routed Netlists, section 4).
 
 Writing run = 0 ends the test and lets headers in again. March C-
 overwrites every node and the diagram-valid bit stays 0, so the diagram
@@ -304,7 +341,7 @@ Item                          Value
 ============================= ===============================================
 Ports                         ``scan_in[15:0]``, ``scan_out[15:0]``,
                               ``scan_en``, ``test_mode``
-Chain length (run E11)        1,447 to 1,457 flops and 10 lockup latches
+Chain length (run R03)        1,447 to 1,457 flops and 10 lockup latches
 Shift clock                   100 MHz on the ``core_clk`` pin
 Load or unload                1,457 shift cycles, 14.6 us
 Shift                         ``scan_en`` = 1, ``test_mode`` = 1
@@ -332,6 +369,10 @@ transition from the circuit's response and the second captures it.
 before the next edge, so it is not timed at 900 MHz. The ``capture`` mode
 of the constraints times these paths.
 
+The flush of zeros, ones and a lone bit passed on all 16 chains at both
+levels in run R03. The engine's chains spread by 0.69% and the partition's
+(163 to 164 flops) by 0.61%, against the limit of 2%.
+
 The two engines of the chip give 32 chains, which the chip's scan
 controller connects as it needs.
 
@@ -347,28 +388,31 @@ so it is an estimate.
 Level           Power at workload  Static drop   Drop limit at workload      Run
                                                  (at 1.25 x workload)
 =============== ================== ============= =========================== =====
-Partition       21.0 mW, estimate  0.192%        0.4% (0.5%)                 P06
-Top             --                 1.56%         2.0% (2.5%)                 E11
-Engine          181.7 mW, estimate --            2.4% (3.0%)                 E11
+Partition       21.3 mW, estimate  0.162%        0.4% (0.5%)                 R03
+Top             --                 1.66%         2.0% (2.5%)                 R03
+Engine          184.5 mW, estimate --            2.4% (3.0%)                 R03
 =============== ================== ============= =========================== =====
 
 The drop limit of 3% per rail at 1.25 times the workload power is shared
 between the levels as the table shows (Stirling-PFE Specification,
-section 12). The drop is counted from the bumps to the cells. The package
-and the chip's supply network up to the bumps are outside this budget.
+section 12). The drop is counted from the bumps to the cells. The worst
+rail is ``VDD`` in the partition and ``VSS`` at the top, and the two levels
+add up to 1.82% against the engine's 2.4%. The package and the chip's
+supply network up to the bumps are outside this budget.
 
 The engine takes its supply only through bumps over its outline, on the
-grid below. Each bump lands on the engine's M9 straps under a pad of 16 um,
-and the chip's bump map must keep these positions.
+grid below (floorplan of run R03). The grid is centred on the outline. Each
+bump lands on two M9 straps of its own rail under a pad of 16 um, and the
+chip's bump map must keep these positions.
 
 =================== ===========================================================
 Item                Value
 =================== ===========================================================
 Pitch               50 um in both directions
-Columns             6, at x = 21.8 + 50k um (k = 0 to 5)
-Rows                9, at y = 0.3 + 50j um (j = 0 to 8)
-Nets                27 ``VDD`` and 27 ``VSS``, alternating in both directions,
-                    with ``VDD`` at x = 21.8, y = 0.3
+Columns             6, at x = 16.48 + 50k um (k = 0 to 5)
+Rows                8, at y = 22.1 + 50j um (j = 0 to 7)
+Nets                24 ``VDD`` and 24 ``VSS``, alternating in both directions,
+                    with ``VDD`` at x = 16.48, y = 22.1
 =================== ===========================================================
 
 10 Macro Models
@@ -378,8 +422,8 @@ The SRAM macros (``fakeram_256x64`` node banks and ``fakeregfile_128x64``
 header copies) have a typical-only Liberty model. The constraints derate
 their own delays by 10% early and late, twice the derate of the cells.
 Slacks through a macro are estimates. The partition's worst setup path ends
-at a node bank, which makes its setup slack (+190.7 ps at SS, run P06) an
-estimate.
+at a node bank (``g_lane[1].u_node_bank.u_macro``), which makes its setup
+slack (+152.7 ps at SS, run R03) an estimate.
 
 The kit's macro models charge a placeholder energy on each clock edge,
 which would roughly triple the macros' power. Power and drop analysis take
@@ -425,6 +469,24 @@ hierarchy, the partition's netlist and parasitics are linked in under each
 manifest states whether each level's GDS equals the one that the level's
 last sign-off run judged.
 
+The hand-off of the layouts of run R03 was written at commit 089f1f3. Its
+manifest lists 34 views (343 MB) and one path changed from the commit, the
+run record that run R03 renewed, and states that both GDS equal the ones
+that sign-off judged. The sizes of the views are listed below.
+
+=================================== ================= =================
+File                                ``pfe_engine``    ``pfe_partition``
+=================================== ================= =================
+``LEVEL/LEVEL.gds``                 69.8 MB           23.8 MB
+``LEVEL/LEVEL.lef``                 1.6 MB            0.33 MB
+``LEVEL/LEVEL_CORNER.lib``          1.7 MB each       1.6 MB each
+``LEVEL/LEVEL.v``                   2.0 MB            1.8 MB
+``LEVEL/LEVEL_pg.v``                6.2 MB            3.5 MB
+``LEVEL/LEVEL_CORNER.spef``         47.2 MB each      25.9 MB each
+``LEVEL/LEVEL_MODE.sdc``            0.28 MB each      0.29 MB each
+``LEVEL/LEVEL_scan_order.txt``      2.0 MB            0.19 MB
+=================================== ================= =================
+
 The SPEF files are extracted from the routed DEF with the kit's rules and
 the flow's via resistances, as sign-off extracts them. ASAP7 has one set of
 rules, and the three files of a level hold the same parasitics.
@@ -436,24 +498,43 @@ each exception with its reason as a comment. Times are in ps and
 capacitances in fF. A port budget counts from the clock arrival at a
 reference register, written as ``-reference_pin``, which is the register
 nearest the mean arrival over the level's own registers. The header of each
-SDC names that register and its arrival at SS, TT and FF. For the engine it
-is ``u_spine.bc_data[437]$_DFF_P_``, at 532.5 ps at SS on the layout of run
-E11.
+SDC names that register and its arrival at SS, TT and FF. On the layout of
+run R03 the engine's ``core_clk`` reference is ``u_spine.bc_data[346]$_DFF_P_``
+at 517.5 ps at SS, its ``tck`` reference ``u_tap.dr_shift[65]$_DFFE_PP_`` at
+186.6 ps, and the partition's reference
+``u_walker_table.pointer[12][7]$_DFFE_PP_`` at 146.6 ps.
 
 The scan chain order file gives one line per cell from ``scan_in[i]`` to
 ``scan_out[i]``, with the chain, the position (0 next to ``scan_in``), the
 instance with its full path through the partitions, the cell, the kind
 (flop or latch) and the clock (the capture edge of a flop, the open phase of
 a lockup latch). Its header lines describe the columns and state how many
-links of the chains were checked on the netlist.
+links of the chains were checked on the netlist. On the layouts of run R03
+every link was found, 2,482 of the top and 2,655 of the partition.
 
 ``make handoff-check`` reads the views in a fresh timer, one session for
 each level and mode at SS and at FF, with the cell Liberty of the kit and the macro
 and partition views of the hand-off. It fails on any warning or error while
 the views are read, on any endpoint that ``check_setup`` names, and where a
 level's worst setup slack at SS or hold slack at FF differs by more than
-5 ps from its sign-off figure. On the views of runs R01 and E11 both levels
-read their sign-off figures to within 0.4 ps.
+5 ps from its sign-off figure. On the views of the layouts of run R03 all 16
+sessions read cleanly with every endpoint constrained, and the worst slacks
+are those of sign-off, as listed below.
+
+===================== ============= ============= ============= ===========
+Level                 Figure        Hand-off      Sign-off      Difference
+===================== ============= ============= ============= ===========
+``pfe_partition``     setup at SS   +152.738 ps   +152.738 ps   0.000 ps
+``pfe_partition``     hold at FF    +8.939 ps     +8.939 ps     0.000 ps
+``pfe_engine``        setup at SS   +74.607 ps    +74.607 ps    0.000 ps
+``pfe_engine``        hold at FF    +11.752 ps    +11.752 ps    0.000 ps
+===================== ============= ============= ============= ===========
+
+Mode by mode, the only difference is the partition's ``shift`` setup at SS,
+0.16 ps below the sign-off figure. ``make handoff-check-selftest`` gives the
+check two bad inputs. The engine's ``func`` constraints without the ``tck``
+clock fail on the missing clock and on 83 unconstrained endpoints, and a
+partition chain file with two flops swapped fails the scan order check.
 
 12 References
 =============

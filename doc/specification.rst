@@ -431,11 +431,16 @@ fault, and the other chains and the inputs take random values. After each of
 a lower bound on the cell's distance from ``scan_out``, and the first bit
 that differs from the fault-free unload gives an upper bound. The cell is
 located when the two bounds meet. A cell whose register keeps its value in
-every capture (an enable held low, as in the walker table) is located only
-to a range of positions, which always contains it. Macro outputs are taken
-as unknown in these captures, because shifting writes the macros. A stuck
-cell injected in simulation must be reported with its chain and its
-position in the order file.
+every capture (an enable held low, as in the walker table) is bounded only
+to a range of positions. Each cell of such a range is then taken in turn as
+the stuck cell of a simulated netlist, and that netlist and the failing one
+get 64 loads of 16 capture cycles each, with new random inputs in every
+cycle. A candidate stays when no known bit of its unloads differs from the
+failing netlist's, and the cell is located when one candidate stays. Macro
+outputs are taken as unknown in these captures, because shifting writes
+the macros. A stuck cell injected in simulation must be reported with its
+chain and its position in the order file, and a range or more than one
+candidate is a miss.
 
 8.3 Launch-on-Capture
 ---------------------
@@ -752,8 +757,8 @@ Header copy         1.4 mW         5.6 mW         44.8 mW
 Total                              14.4 mW        115.2 mW
 =================== ============== ============== ==============
 
-The engine is supplied through bumps on a 50 um grid, 6 columns by 9 rows
-over the outline, with VDD and VSS alternating (27 of each). Each bump
+The engine is supplied through bumps on a 50 um grid, 6 columns by 8 rows
+over the outline, with VDD and VSS alternating (24 of each). Each bump
 feeds the M9 straps under a pad of 16 um, and the M8 and M9 grid is sized
 to a computed drop before it is drawn. The runs table gives the measured
 workload power.
