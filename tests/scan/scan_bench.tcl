@@ -5,6 +5,7 @@
 # tclsh scan_bench.tcl -out DIR -netlist FILE -chains FILE
 #                      ?-partition-netlist FILE -partition-chains FILE?
 #                      ?-macros "MODEL.sv ..."? ?-patterns N?
+#                      ?-macro-outputs unknown|modelled?
 #                      ?-fault CHAIN:POSITION:VALUE | CHAIN:PART:INDEX:VALUE?
 #
 # A fault given by part counts its index within the part (head, tail or
@@ -19,6 +20,7 @@ array set option {
   -macros            ""
   -patterns          8
   -fault             ""
+  -macro-outputs     unknown
 }
 foreach {name value} $argv {
   if {![info exists option($name)]} {
@@ -253,8 +255,14 @@ puts $dut "  [join $connections ",\n  "]"
 puts $dut ");"
 
 # Macro outputs are unknown in every capture, as in pattern generation,
-# because the macros are written while the chains shift.
-if {[llength $macro_paths] > 0} {
+# because the macros are written while the chains shift. Runs that compare
+# candidate cells keep the models instead, whose rows are unknown until
+# written.
+if {$option(-macro-outputs) ni {unknown modelled}} {
+  puts stderr "scan_bench: -macro-outputs is unknown or modelled"
+  exit 1
+}
+if {[llength $macro_paths] > 0 && $option(-macro-outputs) eq "unknown"} {
   puts $dut ""
   puts $dut "initial begin"
   foreach path $macro_paths {

@@ -196,16 +196,23 @@ done
 # ---------------------------------------------------------------- candidates
 # For a range, the faulty netlist runs longer diagnosis loads with several
 # capture cycles each, and so does one bench for each cell of the range with
-# the stuck cell put there. The runs are compared bit for bit.
+# the stuck cell put there. These runs keep the macro models. The runs are
+# compared bit for bit.
 resolve_args="+patterns=$resolve_patterns +captures=$resolve_captures"
 for run in "${ranged[@]}"; do
   read -r chain low high level last < "$run/range.txt"
-  simulate "$run" "$run/resolve.txt" $(cat "$run/diagnosis.args") $resolve_args
+  observed=$run/observed
+  mkdir -p "$observed"
+  if tclsh tests/scan/scan_bench.tcl -out "$observed" "${bench[@]}" -patterns "$patterns" \
+       -macro-outputs modelled -fault "$(cat "$run/fault.args")" > "$observed/bench.log" 2>&1; then
+    sim_files "$observed"
+    simulate "$observed" "$run/resolve.txt" $(cat "$run/diagnosis.args") $resolve_args
+  fi
   for ((position = low; position <= high; position++)); do
     candidate=$run/candidate_$position
     mkdir -p "$candidate"
     if tclsh tests/scan/scan_bench.tcl -out "$candidate" "${bench[@]}" -patterns "$patterns" \
-         -fault "$chain:$position:$(( level ^ ((last - position) % 2) ))" > "$candidate/bench.log" 2>&1; then
+         -macro-outputs modelled -fault "$chain:$position:$(( level ^ ((last - position) % 2) ))" > "$candidate/bench.log" 2>&1; then
       sim_files "$candidate"
       simulate "$candidate" "$candidate/trace.txt" $(cat "$run/diagnosis.args") $resolve_args
     fi
