@@ -22,6 +22,8 @@ Level                      Netlist                          md5 of 6_final.v
 ``pfe_engine``             run E11, commit f6340aa          82892584
 ========================== ================================ ==================
 
+The scripts were run before they were committed and landed at commit
+42a8e0c, where the stuck-cell check no longer passes a range (section 3).
 Every figure below comes from the make targets listed in the next table,
 run with their defaults (the routed netlists, a 10 ns shift clock, 32
 diagnosis captures) on at most 4 threads of a machine shared with other
