@@ -434,7 +434,7 @@ located when the two bounds meet. A cell whose register keeps its value in
 every capture (an enable held low, as in the walker table) is bounded only
 to a range of positions. Each cell of such a range is then taken in turn as
 the stuck cell of a simulated netlist, and that netlist and the failing one
-get 64 loads of 16 capture cycles each, with new random inputs in every
+get 128 loads of 16 capture cycles each, with new random inputs in every
 cycle. A candidate stays when no known bit of its unloads differs from the
 failing netlist's, and the cell is located when one candidate stays. Macro
 outputs are taken as unknown in these captures, because shifting writes

@@ -23,7 +23,8 @@ of run R03 (commit 089f1f3).
 
 Three changes were tried, each for a stated cause. The first two were run
 from scratch copies of the testbench, and the third is the method that was
-committed (0d78fe4, with the macro models kept from commit 9231cad on).
+committed (0d78fe4, with the macro models kept from commit f8a0814 on
+and 128 loads after that).
 
 The first gave the bounds more chances: 256 loads in place of 32, since a
 counter's enable was expected about once in ten random captures. The range
@@ -84,13 +85,28 @@ not of the number of patterns. The chain order comes from the placement
 
 On the routed engine of run R03, ``scan-locate-engine`` injects seven cells
 at both values. The bounds alone place six runs exactly and leave ranges
-for the other eight. The candidate runs locate six of those eight exactly.
+for the other eight. The candidate runs of commit 0d78fe4 (macro outputs
+unknown, 64 loads) locate six of those eight exactly.
 
-The two that stay open are both values of cell 81 of partition 4 on chain
-15 (position 854, ``g_lane[2].u_lane.compare_match_next[5]``). Positions
-844 to 854 are step-pipeline registers of lane 2 (``step_next``,
-``compare_miss_next``, ``compare_match_next``), which capture the node
-bank's read data and the compare results on it.
+The two left were both values of cell 81 of partition 4 on chain 15
+(position 854, ``g_lane[2].u_lane.compare_match_next[5]``), where all 11
+candidates stayed. Positions 844 to 854 are step-pipeline registers of lane
+2 (``step_next``, ``compare_miss_next``, ``compare_match_next``), which
+capture the node bank's read data and compares on it, so with the macro
+outputs unknown they captured nothing known. With the macro models kept
+(commit f8a0814), stuck-at-1 was located exactly and stuck-at-0 left 853
+and 854, the nearest candidates differing in only one or two bits. With
+128 loads both values were located exactly, so 128 loads became the
+default.
+
+========================== ============ ============ ============
+Cell 81 of partition 4     Bounds       64 loads     128 loads
+========================== ============ ============ ============
+Stuck at 0                 844 to 854   853, 854     854
+Stuck at 1                 844 to 854   854          854
+========================== ============ ============ ============
+
+The full engine list with the final method ran in the release run.
 
 5 Unchecked
 ===========

@@ -14,7 +14,7 @@ SCAN_PATTERNS  ?= 32
 
 # Loads and capture cycles a load of the runs that compare the candidate
 # cells of a range
-SCAN_RESOLVE_PATTERNS ?= 64
+SCAN_RESOLVE_PATTERNS ?= 128
 SCAN_RESOLVE_CAPTURES ?= 16
 
 # Injected stuck cells, as CHAIN:POSITION or CHAIN:PART:INDEX. The engine's

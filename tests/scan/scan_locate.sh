@@ -20,7 +20,7 @@ period=10
 patterns=32
 jobs=1
 selftest=0
-resolve_patterns=64
+resolve_patterns=128
 resolve_captures=16
 while [ $# -gt 0 ]; do
   case $1 in
