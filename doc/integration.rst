@@ -20,12 +20,12 @@ clocking and budgets in the Stirling-PFE Specification.
 
 Each figure of this datasheet names the run that measured it
 (Stirling-PFE Runs, section 1). Run R03 built and signed off both levels in
-their present form. The figures of every section come from its layouts and
-sign-off reports, its flat timing and scan flush, and the hand-off views
-written from its layouts. The exception is the memory-test count of the TAP
-testbench in section 7, which was measured on the netlists of runs R01 and
-E11 and is renewed with the release. Figures that rest on the SRAMs'
-typical-only model are marked as estimates (section 10).
+their present form, and the release run R04 (release 1.0, commit 0d78fe4)
+built the same layouts byte for byte. The figures of every section come
+from the layouts and sign-off reports of R03, its flat timing and scan
+flush, and the hand-off views written from those layouts. The memory-test
+count of the TAP testbench in section 7 comes from run R04. Figures that
+rest on the SRAMs' typical-only model are marked as estimates (section 10).
 
 The main figures of the engine are listed below.
 
@@ -315,11 +315,11 @@ Update-DR writing run = 1 to done, idle      2,970 ns       R03, bench on the RT
                                                             the routed netlists
 Update-DR to reading done                    3,897 cycles   R03, bench on the RTL and
                                                             the routed netlists
-IR scan to the read that shows done, TAP     6,568 cycles,  T01, on the netlists of
-testbench reading every 71 ``tck`` cycles    365 ``tck``    runs R01 and E11
+IR scan to the read that shows done, TAP     6,568 cycles,  R04, on the routed
+testbench reading every 71 ``tck`` cycles    365 ``tck``    netlists (and T01)
 ============================================ ============== =========================
 
-The TAP testbench of run T01 sees done only at its fourth read, so its count
+The TAP testbench (runs T01 and R04) sees done only at its fourth read, so its count
 is set by the read period and not by the rise of done (Run T01: Scan and
 Memory Tests on the Routed Netlists, section 4).
 

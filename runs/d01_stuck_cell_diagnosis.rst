@@ -2,9 +2,9 @@
 .. d01_stuck_cell_diagnosis.rst : stuck-cell location beyond the bounds
 .. ===========================================================================
 
-=============================================
+==============================================
 Run D01: Stuck-Cell Location beyond the Bounds
-=============================================
+==============================================
 
 1 Miss
 ======
@@ -56,6 +56,10 @@ over their range, with 64 loads of 16 capture cycles. On the partition it
 leaves positions 44 to 46 for stuck-at-0 and 43 and 44 for stuck-at-1,
 with the macros' outputs unknown and with the macro models kept alike.
 
+With 128 loads (commit 9f20638) on the release netlist of run R04, whose
+layout equals that of run R03, positions 44 and 45 stay for stuck-at-0 and
+43 and 44 for stuck-at-1.
+
 ::
 
    RANGE chain 11: stuck cell only within positions 38 to 47 (segment 11), 10 cells; injected chain 11 position 44 stuck at 0
@@ -106,7 +110,9 @@ Stuck at 0                 844 to 854   853, 854     854
 Stuck at 1                 844 to 854   854          854
 ========================== ============ ============ ============
 
-The full engine list with the final method ran in the release run.
+With commit 9f20638 on the release netlists of run R04, all 14 engine runs
+were located exactly, six by the bounds and eight by the candidates, and
+the check refused its three bad inputs (record of run R04).
 
 5 Unchecked
 ===========

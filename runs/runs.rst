@@ -46,4 +46,5 @@ R02      74d9c60    both           make signoff +152.7   0       +8.9   0       
 R03      089f1f3    both           make signoff +152.7   0       +8.9   0        0     2,243    p07_outline_reset_and_margins.rst
 T01      42a8e0c    both           tests        --       --      --     --       --    --       t01_test_results.rst
 D01      f8a0814    both           diagnosis    --       --      --     --       --    --       d01_stuck_cell_diagnosis.rst
+R04      0d78fe4    both           release      +152.7   0       +8.9   0        0     2,243    r04_release.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================

@@ -21,41 +21,60 @@ middle channel.
 
 Figures name the run (see `runs/runs.rst`) and the commit it was made from.
 Only a `SIGNOFF PASS` of the sign-off command at both levels signs the
-design off. Run R03 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
-fresh clone of commit 089f1f3 with an empty HOME. It rebuilt both levels
-(layouts equal to those of runs P07 and E13 byte for byte), ran the
-sign-off command on each and then the project's own checks, and ended with
-SIGNOFF PASS at both levels (28 checks for the partition and 29 for the engine, lock and goals included; the record was written rather than compared, since the run renewed it). Two own checks failed, so the run ended with exit status 2: the engine floorplan check stopped tracing scan chain 9 behind nine repair buffers (its walk gave up at eight; fixed after the run at commit c0d94e6 and passing on the R03 database), and the stuck-cell location placed the injected cell only within a range (listed in `signoff/pending`). The design is therefore signed off at both levels by the sign-off command, and `make signoff` has not yet ended with exit 0. The record it wrote is `runs/signoff.csv`.
+design off. Run R04 is the release run (section "Release 1.0"): `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit
+0d78fe4 with an empty HOME, then the sign-off command with `--release` on
+both levels, then `make handoff`. It rebuilt both levels with layouts equal
+to those of runs P07, E13 and R03 byte for byte, and its sign-off record
+equals `runs/signoff.csv`, so the sign-off figures of R03 and R04 are one
+and the same. Both levels reached SIGNOFF PASS in `make signoff` and again
+with `--release`. Every own check passed except stuck-cell location, so
+`make signoff` ended with exit status 2 (listed in `signoff/pending`).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R03, 089f1f3 | closed |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R03, 089f1f3 | closed |
-| Throughput, workload of 20-node paths | 1,000 packets per 1,000 cycles | 1,000 | R03 bench, 089f1f3 | closed |
-| Memory test through the TAP | at most 40,000 cycles | 3,897 cycles (bench on RTL and on the routed netlists) | R03, 089f1f3 | closed |
-| Setup at SS, hold at FF, every mode | no negative slack | partition +152.7 / +8.9 ps; top +74.6 / +11.8 ps | R03, 089f1f3 | closed at each level |
-| Flat timing across the hierarchy | no negative slack | setup +65.2 ps at SS, hold +9.3 ps at FF | R03 flat timing, 089f1f3 | closed |
-| Insertion delay, engine pin to every flop and macro | at most 595 ps, kept 5 ps below | 584.8 ps (10.2 ps margin) | R03 flat timing, 089f1f3 | closed |
-| Skew, engine-wide | at most 100 ps | 96.6 ps | R03 flat timing, 089f1f3 | closed, thin |
-| Port registers' insertion (neighbours built to 595 ps) | 565 to 595 ps, aimed at 565 to 590 ps | 570.1 to 584.8 ps | R03 flat timing, 089f1f3 | closed |
-| Static drop per rail (3% at 1.25 x workload) | partition 0.4%, top 2.0% | 0.162%, 1.66% | R03, 089f1f3 | closed |
-| SLVT share | at most 28% | partition 0.1%, engine 0.7% | R03 check-vt, 089f1f3 | closed |
-| Partition outline | at most 11,750 um2, 54% routed utilization | 131.5 x 88.56 um, 11,645 um2, 54.5% | R03, floorplan check on the routed partition | closed |
-| Engine outline | at most 119,500 um2 | 282.96 x 394.2 um, 111,543 um2 | R03, 089f1f3 | closed |
-| Channels, spine and margins | at most 10 um | 9.99 um widest | floorplan check on the routed engine, R03 | closed |
-| Chain lengths | within 2% | 0.69% (1,447 to 1,457 flops); partition 0.61% | scan flush of the routed R03 netlists | closed |
-| Chain integrity | flush of zeros, ones and a lone bit passes | 16 chains pass at both levels | scan flush of the routed R03 netlists | closed |
-| Stuck-cell location | located to chain and position | stuck-at-0 at chain 11 position 44 placed within positions 38 to 47 only; stuck-at-1 not run | scan locate, routed R03 partition | open |
-| Four-state reset | no control output unknown after reset | known at both levels | xcheck in R03 | closed |
-| Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 (bench of commit b15faa8) | R03, 089f1f3 | closed |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | R03, 089f1f3 | closed |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` (record compared) | R04, 0d78fe4 | closed |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` (record compared) | R04, 0d78fe4 | closed |
+| Throughput, workload of 20-node paths | 1,000 packets per 1,000 cycles | 1,000 | R03 and R04 bench, 089f1f3 and 0d78fe4 | closed |
+| Memory test through the TAP | at most 40,000 cycles | 3,897 cycles from Update-DR to done (bench on RTL and on the routed netlists); 6,568 cycles from the instruction scan to the read that shows done, fail bit 26 with a stuck node bank (`mbist-gate` on the routed engine netlist) | R04, 0d78fe4 | closed |
+| Setup at SS, hold at FF, every mode | no negative slack | partition +152.7 / +8.9 ps; top +74.6 / +11.8 ps | R03 and R04, 089f1f3 and 0d78fe4 | closed at each level |
+| Flat timing across the hierarchy | no negative slack | setup +65.2 ps at SS, hold +9.3 ps at FF | R03 and R04 flat timing, 089f1f3 and 0d78fe4 | closed |
+| Insertion delay, engine pin to every flop and macro | at most 595 ps, kept 5 ps below | 584.8 ps (10.2 ps margin) | R03 and R04 flat timing, 089f1f3 and 0d78fe4 | closed |
+| Skew, engine-wide | at most 100 ps | 96.6 ps | R03 and R04 flat timing, 089f1f3 and 0d78fe4 | closed, thin |
+| Port registers' insertion (neighbours built to 595 ps) | 565 to 595 ps, aimed at 565 to 590 ps | 570.1 to 584.8 ps | R03 and R04 flat timing, 089f1f3 and 0d78fe4 | closed |
+| Static drop per rail (3% at 1.25 x workload) | partition 0.4%, top 2.0% | 0.162%, 1.66% | R03 and R04, 089f1f3 and 0d78fe4 | closed |
+| SLVT share | at most 28% | partition 0.1%, engine 0.7% | R03 and R04 check-vt, 089f1f3 and 0d78fe4 | closed |
+| Partition outline | at most 11,750 um2, 54% routed utilization | 131.5 x 88.56 um, 11,645 um2, 54.5% | R03 and R04, floorplan check on the routed partition | closed |
+| Engine outline | at most 119,500 um2 | 282.96 x 394.2 um, 111,543 um2 | R03 and R04, 089f1f3 and 0d78fe4 | closed |
+| Channels, spine and margins | at most 10 um | 9.99 um widest | floorplan check on the routed engine, R03 and R04 | closed |
+| Chain lengths | within 2% | 0.69% (1,447 to 1,457 flops); partition 0.61% | scan flush of the routed R03 and R04 netlists | closed |
+| Chain integrity | flush of zeros, ones and a lone bit passes | 16 chains pass at both levels, shift clock 100 MHz, every cell in the order file's place | scan flush of the routed R04 netlists, 0d78fe4 | closed |
+| Stuck-cell location | located to chain and position | partition, chain 11 position 44: two candidates stay at either value (44 and 45, 43 and 44); engine: 14 of 14 runs (seven cells, both values) located exactly | scan locate with candidate runs (commit 9f20638) on the routed R04 netlists, record D01 | open (partition) |
+| Four-state reset | no control output unknown after reset | known at both levels | xcheck in R03 and R04 | closed |
+| Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 (bench of commit b15faa8) | R03 and R04, 089f1f3 and 0d78fe4 | closed |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | R03 and R04, 089f1f3 and 0d78fe4 | closed |
 | Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,661 and 7,719 after synthesis; 92,862 in the engine when routed | R03 | estimates corrected |
 
-The stuck-cell location gives a range wherever no capture tells the stuck
-cell from its neighbour in the chain. The engine's skew is within its
+The stuck-cell location compares candidate cells by simulation where its
+bounds leave a range, and still leaves two candidates where neighbouring
+cells answer every capture alike (record D01). The engine's skew is within its
 target by only 3.4 ps, and hold at FF by 8.9 ps in the partition and 11.8
 ps at the top. Figures through the SRAM macros rest on their typical-only
 model and are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 0d78fe4, built and signed off by run R04 (record
+`runs/r04_release.rst`). Both levels are signed off: SIGNOFF PASS at both
+levels in `make signoff`, and with `--release` (29 checks for the partition and 30 for the engine,
+each comparing its figures with `runs/signoff.csv`). `make
+handoff` wrote the 34 hand-off views of both levels with a manifest of
+commit 0d78fe4 (clean tree), and `make handoff-check` read them in a fresh
+timer with every endpoint constrained and the sign-off slacks exactly. Open at the release: the partition's stuck-cell
+location leaves two candidate positions (`signoff/pending`), so `make
+signoff` ends with exit status 2, and the engine-wide skew is within its
+limit by only 3.4 ps. Later commits change the stuck-cell scripts and the
+documents only, and the released design builds from them unchanged.
 
 ## Building
 
@@ -73,7 +92,9 @@ the installed tools. `build/` holds all results and is never committed.
 | `make handoff-check`, `make handoff-check-selftest` | a fresh timer on the hand-off views against the sign-off figures, and its bad inputs |
 | `make check-flat-timing`, `make check-vt` | flat timing across the hierarchy, SLVT share |
 | `make check-floorplan-partition`, `make check-floorplan-engine` | floorplan and scan targets |
-| `make scan-sim-partition`, `make scan-sim-engine`, `make scan-locate-partition` | chain flush and stuck-cell location |
+| `make scan-sim-partition`, `make scan-sim-engine`, `make scan-check-selftest` | chain flush and order load at 100 MHz, and the flush check's bad inputs |
+| `make scan-locate-partition`, `make scan-locate-engine` | stuck-cell location at both stuck values, with the check's bad inputs |
+| `make mbist-gate` | March C- through the TAP on the routed engine netlist, clean and with a stuck node bank |
 | `make xcheck-partition`, `make xcheck-engine` | four-state reset check |
 | `make model-test`, `make mbist-fault` | reference model test and faulty-macro memory test |
 
