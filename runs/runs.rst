@@ -44,7 +44,7 @@ E12      8803f16    pfe_engine     route        --       --      --     0       
 E13      31a5716    pfe_engine     signoff      +74.6    0       +11.8  0        0     2,313    p07_outline_reset_and_margins.rst
 R02      74d9c60    both           make signoff +152.7   0       +8.9   0        0     2,243    p07_outline_reset_and_margins.rst
 R03      089f1f3    both           make signoff +152.7   0       +8.9   0        0     2,243    p07_outline_reset_and_margins.rst
-T01      42a8e0c    both           tests        --       --      --     --       --    --       t01_test_results.rst
+T01      ac6fd83    both           tests        --       --      --     --       --    --       t01_test_results.rst
 D01      f8a0814    both           diagnosis    --       --      --     --       --    --       d01_stuck_cell_diagnosis.rst
 R04      0d78fe4    both           release      +152.7   0       +8.9   0        0     2,243    r04_release.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================

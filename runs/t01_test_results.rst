@@ -23,7 +23,7 @@ Level                      Netlist                          md5 of 6_final.v
 ========================== ================================ ==================
 
 The scripts were run before they were committed and landed at commit
-42a8e0c, where the stuck-cell check no longer passes a range (section 3).
+ac6fd83, where the stuck-cell check no longer passes a range (section 3).
 Every figure below comes from the make targets listed in the next table,
 run with their defaults (the routed netlists, a 10 ns shift clock, 32
 diagnosis captures) on at most 4 threads of a machine shared with other
