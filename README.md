@@ -65,14 +65,15 @@ model and are estimates.
 ## Release 1.0
 
 Release 1.0 is commit 0d78fe4, built and signed off by run R04 (record
-`runs/r04_release.rst`). Both levels are signed off: SIGNOFF PASS at both
-levels in `make signoff`, and with `--release` (29 checks for the partition and 30 for the engine,
+`runs/r04_release.rst`). The sign-off command passes both levels: SIGNOFF
+PASS at both levels in `make signoff`, and with `--release` (29 checks for the partition and 30 for the engine,
 each comparing its figures with `runs/signoff.csv`). `make
 handoff` wrote the 34 hand-off views of both levels with a manifest of
 commit 0d78fe4 (clean tree), and `make handoff-check` read them in a fresh
 timer with every endpoint constrained and the sign-off slacks exactly. Open at the release: the partition's stuck-cell
 location leaves two candidate positions (`signoff/pending`), so `make
-signoff` ends with exit status 2, and the engine-wide skew is within its
+signoff` ends with exit status 2 and the partition is not signed off
+against that target of its own checks, and the engine-wide skew is within its
 limit by only 3.4 ps. Later commits change the stuck-cell scripts and the
 documents only, and the released design builds from them unchanged.
 
