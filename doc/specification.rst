@@ -432,13 +432,26 @@ a lower bound on the cell's distance from ``scan_out``, and the first bit
 that differs from the fault-free unload gives an upper bound. The cell is
 located when the two bounds meet. A cell whose register keeps its value in
 every capture (an enable held low, as in the walker table) is bounded only
-to a range of positions. Each cell of such a range is then taken in turn as
-the stuck cell of a simulated netlist, and that netlist and the failing one
-get 128 loads of 16 capture cycles each, with new random inputs in every
-cycle. A candidate stays when no known bit of its unloads differs from the
-failing netlist's, and the cell is located when one candidate stays. Macro
-outputs are taken as unknown in these captures, because shifting writes
-the macros. A stuck cell injected in simulation must be reported with its
+to a range of positions. Macro outputs are taken as unknown in the
+bounding captures, because shifting writes the macros. Each cell of such a
+range is then taken in turn as the stuck cell of a simulated netlist, and
+that netlist and the failing one get 128 loads of 16 capture cycles each,
+with new random inputs in every cycle and the macro models kept, whose rows
+are unknown until written. A candidate stays when no known bit of its
+unloads differs from the failing netlist's, and the cell is located when
+one candidate stays. Where two or more stay, a SAT solver looks for one load
+and the inputs of 1, 2, 4 or 8 capture cycles under which the unloads
+expected with the stuck cell at each two neighbouring candidates differ in a
+bit that both know, with every macro output unknown. A walk load follows,
+because the upper bits of a step counter change only after many steps with
+known node data. The configuration stage writes node 0 in the first
+capture, with both next pointers at 0 and an operand that masks every
+header bit, every walker starts walking at pointer 0, and 800 capture
+cycles with all inputs low follow, so that each walker steps about once in
+15 cycles. Walkers that the cells behind a candidate's stuck cell leave
+unknown in a simulated walk are left free in the next one. The failing
+netlist and each staying candidate then run these loads, and the
+comparison is made again. A stuck cell injected in simulation must be reported with its
 chain and its position in the order file, and a range or more than one
 candidate is a miss.
 

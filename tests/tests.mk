@@ -17,6 +17,15 @@ SCAN_PATTERNS  ?= 32
 SCAN_RESOLVE_PATTERNS ?= 128
 SCAN_RESOLVE_CAPTURES ?= 16
 
+# Capture counts tried, and the solver's time for each, when a SAT solver
+# looks for a load that separates two candidates that still stay
+SCAN_DISTINGUISH_CAPTURES ?= 1 2 4 8
+SCAN_DISTINGUISH_SECONDS  ?= 300
+
+# Capture cycles of the walk load, in which every walker steps through one
+# looping node about once in 15 cycles
+SCAN_WALK_CAPTURES ?= 800
+
 # Injected stuck cells, as CHAIN:POSITION or CHAIN:PART:INDEX. The engine's
 # cells are named by part, so that they stay in their segment when the head
 # and tail are cut again. The list holds the first cell of a chain, cells
@@ -143,7 +152,9 @@ SCAN_LOCATE_PARTITION := $(SCAN_SIM)/locate_partition
 SCAN_LOCATE_ENGINE    := $(SCAN_SIM)/locate_engine
 SCAN_LOCATE_RUN        = SIM_RUN="$(SIM) $(SIM_OPTS)" SIM_TOP="$(SIM_TOP)" tests/scan/scan_locate.sh \
                          -period $(SCAN_PERIOD_NS) -patterns $(SCAN_PATTERNS) -jobs $(SCAN_LOCATE_JOBS) \
-                         -resolve-patterns $(SCAN_RESOLVE_PATTERNS) -resolve-captures $(SCAN_RESOLVE_CAPTURES) -selftest
+                         -resolve-patterns $(SCAN_RESOLVE_PATTERNS) -resolve-captures $(SCAN_RESOLVE_CAPTURES) \
+                         -distinguish-captures "$(SCAN_DISTINGUISH_CAPTURES)" -distinguish-seconds $(SCAN_DISTINGUISH_SECONDS) \
+                         -walk-captures $(SCAN_WALK_CAPTURES) -selftest
 
 .PHONY: scan-locate-partition-runs scan-locate-engine-runs
 

@@ -172,12 +172,14 @@ set driven {
 # holds at 0 in shift and sets at random for each capture.
 set connections {}
 set stimulus_bits 0
+set stimulus_ports {}
 foreach port $ports {
   lassign $port name direction width
   if {[dict exists $driven $name]} {
     lappend connections ".$name ([dict get $driven $name])"
   } elseif {$direction eq "input"} {
     lappend connections ".$name (stimulus\[[expr {$stimulus_bits + $width - 1}]:$stimulus_bits\])"
+    lappend stimulus_ports [list $name $width $stimulus_bits]
     incr stimulus_bits $width
   } else {
     lappend connections ".$name ()"
@@ -248,6 +250,13 @@ puts $params "localparam int LONGEST  = $longest;"
 puts $params "localparam int PATTERNS = $option(-patterns);"
 puts $params "localparam int STIMULUS = [expr {max($stimulus_bits, 1)}];"
 close $params
+
+# Stimulus slices, "port width lsb", for loads generated outside the bench
+set channel [open [file join $option(-out) stimulus.txt] w]
+foreach port $stimulus_ports {
+  puts $channel [join $port " "]
+}
+close $channel
 
 set dut [open [file join $option(-out) scan_dut.svh] w]
 puts $dut "$top dut ("

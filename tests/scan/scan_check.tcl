@@ -5,7 +5,7 @@
 # tclsh scan_check.tcl -map CHAIN_MAP -trace TRACE ?-period NS?
 #                      ?-diagnosis FILE?
 #                      ?-reference GOOD_TRACE -fault CHAIN:POSITION:VALUE ?-range FILE??
-#                      ?-candidates "POSITION:TRACE ..." -fault CHAIN:POSITION:VALUE?
+#                      ?-candidates "POSITION:TRACE ..." -fault CHAIN:POSITION:VALUE ?-staying FILE??
 
 array set option {
   -map       ""
@@ -16,6 +16,7 @@ array set option {
   -period    ""
   -range     ""
   -candidates ""
+  -staying   ""
   -balance   0.02
 }
 foreach {name value} $argv {
@@ -308,6 +309,17 @@ if {$option(-candidates) ne ""} {
     }
   }
 
+  # With -staying the caller goes on to loads that tell them apart, so two
+  # or more staying candidates are handed on.
+  if {$option(-staying) ne ""} {
+    set channel [open $option(-staying) w]
+    puts $channel [join $staying " "]
+    close $channel
+    if {[llength $staying] > 1} {
+      puts "STAY  chain $chain: [llength $staying] candidates stay ([join $staying {, }]); $injected"
+      exit 2
+    }
+  }
   if {[llength $staying] != 1} {
     result 0 "chain $chain: [llength $staying] candidates stay ([join $staying {, }]); $injected"
     finish

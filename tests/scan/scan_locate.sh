@@ -6,6 +6,7 @@
 # scan_locate.sh -out DIR -faults "FAULT..." -files "MODEL_OR_NETLIST..."
 #                ?-period NS? ?-patterns N? ?-jobs N? ?-selftest?
 #                ?-resolve-patterns N -resolve-captures N?
+#                ?-distinguish-captures "K..." -distinguish-seconds S? ?-walk-captures N?
 #                -- BENCH_OPTION...
 #
 # SIM_RUN holds the simulator command with its options and SIM_TOP the
@@ -22,6 +23,9 @@ jobs=1
 selftest=0
 resolve_patterns=128
 resolve_captures=16
+distinguish_captures="1 2 4 8"
+distinguish_seconds=300
+walk_captures=800
 while [ $# -gt 0 ]; do
   case $1 in
     -out)      out=$2; shift 2 ;;
@@ -33,6 +37,9 @@ while [ $# -gt 0 ]; do
     -selftest) selftest=1; shift ;;
     -resolve-patterns) resolve_patterns=$2; shift 2 ;;
     -resolve-captures) resolve_captures=$2; shift 2 ;;
+    -distinguish-captures) distinguish_captures=$2; shift 2 ;;
+    -distinguish-seconds)  distinguish_seconds=$2; shift 2 ;;
+    -walk-captures)        walk_captures=$2; shift 2 ;;
     --)        shift; break ;;
     *)         echo "FAIL  scan_locate: unknown option $1"; exit 1 ;;
   esac
@@ -233,13 +240,108 @@ for run in "${ranged[@]}"; do
   if [ "$status" -eq 0 ]; then
     echo "      $resolve_patterns loads of $resolve_captures captures, $(( high - low + 1 )) candidates" >> "$run/location.txt"
     tclsh tests/scan/scan_check.tcl -map "$run/chain_map.txt" -trace "$run/resolve.txt" \
-      -candidates "${candidates[*]}" -fault "$(cat "$run/fault.args")" >> "$run/location.txt"
+      -candidates "${candidates[*]}" -fault "$(cat "$run/fault.args")" -staying "$run/staying.txt" \
+      >> "$run/location.txt"
     status=$?
   fi
   echo "$status" > "$run/location.status"
   echo "${candidates[*]}" > "$run/candidates.txt"
   if [ "$status" -eq 0 ] && [ -z "$first_resolved" ]; then
     first_resolved=$run
+  fi
+done
+
+# ---------------------------------------------------------------- distinguishing loads
+# Where several candidates still stay, a SAT solver looks for one load with
+# a few capture cycles whose unloads differ for each two neighbouring
+# candidates, with the macro outputs unknown (tests/scan/scan_distinguish.py,
+# on the netlist flattened once). A walk load follows, in which the walkers
+# step through a looping node for WALK_CAPTURES cycles so that their step
+# counters count (tests/scan/scan_walk.py).
+# The faulty netlist and each staying candidate run all these loads, and
+# the runs are compared as before.
+macros=""
+netlist=""
+for ((index = 0; index < ${#bench[@]}; index++)); do
+  case ${bench[index]} in
+    -macros)  macros=${bench[index + 1]} ;;
+    -netlist) netlist=${bench[index + 1]} ;;
+  esac
+done
+top=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$netlist" | head -1)
+targeted=()
+for run in "${ranged[@]}"; do
+  [ "$(cat "$run/location.status")" = 2 ] || continue
+  read -r chain low high level last < "$run/range.txt"
+  longest=$(sed -n 's/.*LONGEST *= *\([0-9]*\);.*/\1/p' "$run/observed/scan_params.svh")
+  width=$(awk '{ if ($2 + $3 > width) width = $2 + $3 } END { print width + 0 }' "$run/observed/stimulus.txt")
+  staying=$(cat "$run/staying.txt")
+  echo "      distinguishing loads for the candidates that stay ($staying), up to ${distinguish_captures##* } captures" \
+    >> "$run/location.txt"
+  if ! python3 tests/scan/scan_distinguish.py --json "$out/netlist.json" --export "$files" --macros "$macros" \
+         --top "$top" --map "$run/chain_map.txt" --stimulus "$run/observed/stimulus.txt" \
+         --chain "$chain" --level "$level" --candidates "$staying" --captures "$distinguish_captures" \
+         --longest "$longest" --seconds "$distinguish_seconds" --out "$run/distinguish.txt" \
+         >> "$run/location.txt" 2>&1; then
+    continue
+  fi
+
+  # The lanes' registers behind a stuck cell can hand a walker an unknown
+  # step in the first cycles, and its unknown state then spreads through
+  # the arbiters to other walkers. Walks of 4 to 64 cycles find the first
+  # walkers left unknown, and those rest in the longer walks.
+  resting=""
+  for probe in 4 8 16 32 64; do
+    python3 tests/scan/scan_walk.py --map "$run/chain_map.txt" --longest "$longest" --stimulus-bits "$width" \
+      --captures "$probe" --rest "$resting" --out "$run/walk_probe.txt" >> "$run/location.txt" || continue 2
+    for position in $staying; do
+      simulate "$run/candidate_$position" "$run/candidate_$position/walk_probe.txt" $(cat "$run/diagnosis.args") \
+        +load_file="$run/walk_probe.txt"
+    done
+    run_queue
+    unknown=$resting
+    for position in $staying; do
+      simulated "$run/candidate_$position/walk_probe.txt" >> "$run/location.txt" || continue 3
+      unknown="$unknown $(python3 tests/scan/scan_walk.py --map "$run/chain_map.txt" \
+        --unknown "$run/candidate_$position/walk_probe.txt")"
+    done
+    resting=$(printf '%s\n' $unknown | sort -nu | tr '\n' ' ' | sed 's/ $//')
+  done
+  python3 tests/scan/scan_walk.py --map "$run/chain_map.txt" --longest "$longest" --stimulus-bits "$width" \
+    --captures "$walk_captures" --rest "$resting" --out "$run/walk.txt" >> "$run/location.txt" || continue
+  echo "      walk load of $walk_captures captures, resting walkers: ${resting:-none}" >> "$run/location.txt"
+  { cat "$run/distinguish.txt"; grep -v '^#' "$run/walk.txt" 2>/dev/null; } > "$run/loads.txt"
+  if ! grep -q '^pattern' "$run/loads.txt"; then
+    echo "FAIL  chain $chain: no load found that separates two of the candidates $staying" >> "$run/location.txt"
+    continue
+  fi
+  simulate "$run/observed" "$run/targeted.txt" $(cat "$run/diagnosis.args") +load_file="$run/loads.txt"
+  for position in $staying; do
+    simulate "$run/candidate_$position" "$run/candidate_$position/targeted.txt" $(cat "$run/diagnosis.args") \
+      +load_file="$run/loads.txt"
+  done
+  targeted+=("$run")
+done
+run_queue
+
+first_targeted=""
+for run in "${targeted[@]}"; do
+  status=0
+  candidates=()
+  simulated "$run/targeted.txt" >> "$run/location.txt" || status=1
+  for position in $(cat "$run/staying.txt"); do
+    simulated "$run/candidate_$position/targeted.txt" >> "$run/location.txt" || status=1
+    candidates+=("$position:$run/candidate_$position/targeted.txt")
+  done
+  if [ "$status" -eq 0 ]; then
+    tclsh tests/scan/scan_check.tcl -map "$run/chain_map.txt" -trace "$run/targeted.txt" \
+      -candidates "${candidates[*]}" -fault "$(cat "$run/fault.args")" >> "$run/location.txt"
+    status=$?
+  fi
+  echo "$status" > "$run/location.status"
+  echo "${candidates[*]}" > "$run/targeted_candidates.txt"
+  if [ "$status" -eq 0 ] && [ -z "$first_targeted" ]; then
+    first_targeted=$run
   fi
 done
 
@@ -273,7 +375,7 @@ bad_input() {
 
 if [ "$selftest" -eq 1 ]; then
   echo "---- bad inputs"
-  if [ -z "$first_run" ] && [ -z "$first_resolved" ]; then
+  if [ -z "$first_run" ] && [ -z "$first_resolved" ] && [ -z "$first_targeted" ]; then
     echo "FAIL  no located run to take bad inputs from"
     tally 1
   elif [ -z "$first_run" ]; then
@@ -288,22 +390,31 @@ if [ "$selftest" -eq 1 ]; then
   fi
 
   # The candidate comparison must refuse a list from which the injected
-  # cell's own run is left out.
-  if [ -n "$first_resolved" ]; then
-    injected=$(cat "$first_resolved/fault.args")
+  # cell's own run is left out, after the random loads and after the
+  # distinguishing ones.
+  # bad_candidates WHAT RUN TRACE LIST
+  bad_candidates() {
+    local injected chain position value others log=$out/bad_candidates.log status
+    injected=$(cat "$2/fault.args")
     IFS=: read -r chain position value <<< "$injected"
-    others=$(tr ' ' '\n' < "$first_resolved/candidates.txt" | grep -v "^$position:" | tr '\n' ' ')
-    log=$out/bad_candidates.log
-    tclsh tests/scan/scan_check.tcl -map "$first_resolved/chain_map.txt" -trace "$first_resolved/resolve.txt" \
+    others=$(tr ' ' '\n' < "$4" | grep -v "^$position:" | tr '\n' ' ')
+    tclsh tests/scan/scan_check.tcl -map "$2/chain_map.txt" -trace "$3" \
       -candidates "$others" -fault "$injected" > "$log" 2>&1
     status=$?
     if [ "$status" -eq 1 ] && grep -q '^FAIL' "$log"; then
-      echo "PASS  bad input, candidates without the injected cell, refused: $(grep '^FAIL' "$log" | head -1 | cut -c7-)"
+      echo "PASS  bad input, $1 without the injected cell, refused: $(grep '^FAIL' "$log" | head -1 | cut -c7-)"
       tally 0
     else
-      echo "FAIL  bad input, candidates without the injected cell, not refused (exit $status)"
+      echo "FAIL  bad input, $1 without the injected cell, not refused (exit $status)"
       tally 1
     fi
+  }
+  if [ -n "$first_resolved" ]; then
+    bad_candidates "candidates" "$first_resolved" "$first_resolved/resolve.txt" "$first_resolved/candidates.txt"
+  fi
+  if [ -n "$first_targeted" ]; then
+    bad_candidates "candidates under distinguishing loads" "$first_targeted" "$first_targeted/targeted.txt" \
+      "$first_targeted/targeted_candidates.txt"
   fi
 fi
 

@@ -64,6 +64,7 @@ module scan_tb;
     int                  captures = 1;
     logic [CHAINS-1:0]   bits;
     logic [STIMULUS-1:0] inputs;
+    string               load_file;
 
     if (!$value$plusargs("trace=%s", path)) begin
       $fatal(1, "scan_tb: no +trace=FILE");
@@ -112,7 +113,61 @@ module scan_tb;
     // inputs, so that the registers behind an enable can change.
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("captures=%d", captures));
-    if ($value$plusargs("diagnose_chain=%d", chain) && $value$plusargs("diagnose_fill=%d", fill)) begin
+    if ($value$plusargs("load_file=%s", load_file)) begin
+      // Loads from a file (pattern lines, then load rows of scan_in bits and
+      // capture rows of inputs), for loads generated to tell candidate
+      // cells apart. The last unload shifts in the diagnosis fill.
+      int    fd;
+      string line;
+      int    rows = 0;
+      if (!$value$plusargs("diagnose_chain=%d", chain) || !$value$plusargs("diagnose_fill=%d", fill)) begin
+        $fatal(1, "scan_tb: +load_file needs +diagnose_chain and +diagnose_fill");
+      end
+      fd = $fopen(load_file, "r");
+      if (fd == 0) begin
+        $fatal(1, "scan_tb: cannot read %s", load_file);
+      end
+      phase = "load";
+      bits = '0;
+      while ($fgets(line, fd) != 0) begin
+        int count;
+        if (line.len() < 2 || line[0] == "#") begin
+          continue;
+        end
+        if (line.substr(0, 7) == "pattern ") begin
+          continue;
+        end
+        if (line.substr(0, 4) == "load ") begin
+          count = $sscanf(line.substr(5, line.len() - 1), "%b", bits);
+          if (count != 1) begin
+            $fatal(1, "scan_tb: bad load row in %s: %s", load_file, line);
+          end
+          step(bits);
+          rows++;
+        end else if (line.substr(0, 7) == "capture ") begin
+          count = $sscanf(line.substr(8, line.len() - 1), "%b", inputs);
+          if (count != 1) begin
+            $fatal(1, "scan_tb: bad capture row in %s: %s", load_file, line);
+          end
+          phase = "capture";
+          step(bits, 1'b0, inputs);
+          phase = "unload";
+          rows++;
+        end else begin
+          $fatal(1, "scan_tb: unknown row in %s: %s", load_file, line);
+        end
+      end
+      $fclose(fd);
+      if (rows == 0) begin
+        $fatal(1, "scan_tb: no rows in %s", load_file);
+      end
+      phase = "unload";
+      for (int i = 0; i < LONGEST; i++) begin
+        bits = '0;
+        bits[chain] = fill[0];
+        step(bits);
+      end
+    end else if ($value$plusargs("diagnose_chain=%d", chain) && $value$plusargs("diagnose_fill=%d", fill)) begin
       for (int pattern = 0; pattern <= patterns; pattern++) begin
         phase = (pattern == 0) ? "load" : "unload";
         for (int i = 0; i < LONGEST; i++) begin
