@@ -433,7 +433,8 @@ that differs from the fault-free unload gives an upper bound. The cell is
 located when the two bounds meet. A cell whose register keeps its value in
 every capture (an enable held low, as in the walker table) is bounded only
 to a range of positions. Macro outputs are taken as unknown in the
-bounding captures, because shifting writes the macros. Each cell of such a
+bounding captures, as in pattern generation, because no load sets the
+macros' rows. Each cell of such a
 range is then taken in turn as the stuck cell of a simulated netlist, and
 that netlist and the failing one get 128 loads of 16 capture cycles each,
 with new random inputs in every cycle and the macro models kept, whose rows

@@ -120,3 +120,7 @@ the check refused its three bad inputs (record of run R04).
 No test generator was used, and no proof was run that the staying
 candidates respond alike to every possible pattern. The statement in
 section 3 is reasoned from the chain order and the counter's logic.
+
+Record D02 later searched the loads with a SAT solver and added a walk
+load. It showed the cause of section 3 wrong for stuck-at-0 (two captures
+separate positions 44 and 45) and located the cell at both values.

@@ -264,7 +264,7 @@ puts $dut "  [join $connections ",\n  "]"
 puts $dut ");"
 
 # Macro outputs are unknown in every capture, as in pattern generation,
-# because the macros are written while the chains shift. Runs that compare
+# because no load sets the macros' rows. Runs that compare
 # candidate cells keep the models instead, whose rows are unknown until
 # written.
 if {$option(-macro-outputs) ni {unknown modelled}} {
