@@ -20,11 +20,12 @@ clocking and budgets in the Stirling-PFE Specification.
 
 Each figure of this datasheet names the run that measured it
 (Stirling-PFE Runs, section 1). Run R03 built and signed off both levels in
-their present form, and the release run R04 (release 1.0, commit 0d78fe4)
-built the same layouts byte for byte. The figures of every section come
-from the layouts and sign-off reports of R03, its flat timing and scan
-flush, and the hand-off views written from those layouts. The memory-test
-count of the TAP testbench in section 7 comes from run R04. Figures that
+their present form, and runs R04 and R05 built the same layouts with the
+same DEF checksums. R05 is the release run (release 1.0, commit 60b5c54).
+The figures of every section come from the layouts and sign-off reports of
+R03, its flat timing and scan flush, and the hand-off views written from
+those layouts. The memory-test count of the TAP testbench in section 7
+comes from run R04. Figures that
 rest on the SRAMs' typical-only model are marked as estimates (section 10).
 
 The main figures of the engine are listed below.
@@ -372,6 +373,11 @@ of the constraints times these paths.
 The flush of zeros, ones and a lone bit passed on all 16 chains at both
 levels in run R03. The engine's chains spread by 0.69% and the partition's
 (163 to 164 flops) by 0.61%, against the limit of 2%.
+
+A stuck chain cell is located to its chain and position by the method of
+the Stirling-PFE Specification, section 8.2. In run R05 a cell injected in
+the partition (both stuck values) and seven cells injected along the
+engine's chains (both values each) were all located exactly.
 
 The two engines of the chip give 32 chains, which the chip's scan
 controller connects as it needs.

@@ -47,4 +47,6 @@ R03      089f1f3    both           make signoff +152.7   0       +8.9   0       
 T01      ac6fd83    both           tests        --       --      --     --       --    --       t01_test_results.rst
 D01      f8a0814    both           diagnosis    --       --      --     --       --    --       d01_stuck_cell_diagnosis.rst
 R04      0d78fe4    both           release      +152.7   0       +8.9   0        0     2,243    r04_release.rst
+D02      60b5c54    pfe_partition  diagnosis    --       --      --     --       --    --       d02_distinguishing_loads.rst
+R05      60b5c54    both           release      +152.7   0       +8.9   0        0     2,243    r05_release.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
