@@ -216,6 +216,9 @@ ci-flow: partition-checks partition-equiv
 # ---------------------------------------------------------------- top level
 -include flow/pfe_engine/engine.mk
 
+# ---------------------------------------------------------------- release 1.1 ECO
+include flow/eco/eco.mk
+
 # ---------------------------------------------------------------- sign-off of every level
 # Every level from a clean build to GDS, the sign-off command on each, the
 # partition first because the top's levels check reads its run, then the

@@ -149,19 +149,30 @@ pointer and a mismatch the next-on-mismatch pointer.
 ------------
 
 A walk ends at a leaf with the leaf's verdict and rule. It ends with the
-error verdict 4'hF in the cases below, with the rule given.
+error verdict 4'hF in the cases below. The rule then carries the cause in
+bits 11:10 and the address of the node that ended the walk in bits 9:0.
 
-========================================== ============================
-Case                                       Rule
-========================================== ============================
-No diagram is marked valid when the walk   0
+========================================== ===== ============================
+Case                                       Cause Rule bits 9:0
+========================================== ===== ============================
+No diagram is marked valid when the walk   0     0
 starts
-An inner node breaks the word rule         address of that node
-The 1,024th node read is an inner node     address of that node
-========================================== ============================
+An inner node breaks the word rule         1     address of that node
+The 1,024th node read is an inner node     2     address of that node
+that keeps the word rule
+The 1,024th node read is an inner node     1     address of that node
+that breaks the word rule
+========================================== ===== ============================
 
-Verdict 4'hF from a leaf is returned as it stands. The engine does not tell
-it apart from an error.
+Cause 3 is never given. Where the 1,024th node read also breaks the word
+rule, the word rule wins, because that node is malformed whatever path led
+to it. The bank lane that reads a node decides its cause from the node
+alone, and the walker's step count only decides whether an inner node ends
+the walk. Release 1.0 gives cause 0 in every error case, so its rule is the
+node's address alone.
+
+Verdict 4'hF from a leaf is returned as it stands, with the leaf's rule.
+The engine does not tell it apart from an error.
 
 4.4 Bank Order and Rate
 -----------------------
@@ -267,7 +278,7 @@ change on the rising edge.
 =============== ========= ====================================================
 Instruction     Code      Data register
 =============== ========= ====================================================
-IDCODE          4'b0010   32 bits, 32'h1504_6001 by default
+IDCODE          4'b0010   32 bits, 32'h2504_6001 by default
 MBIST           4'b1000   66 bits, below
 BYPASS          4'b1111   1 bit; every unlisted code selects it too
 =============== ========= ====================================================
@@ -278,14 +289,16 @@ their defaults.
 =========== ====================== ========= =========================
 Bits        Field                  Default   Parameter
 =========== ====================== ========= =========================
-31:28       version                4'h1      ``IDCODE_VERSION``
+31:28       version                4'h2      ``IDCODE_VERSION``
 27:12       part number            16'h5046  ``IDCODE_PART``
 11:1        manufacturer identity  11'h000   ``IDCODE_MANUFACTURER``
 0           fixed                  1
 =========== ====================== ========= =========================
 
-Chip integration sets the manufacturer identity to the chip maker's JEDEC
-code. The default 11'h000 is a placeholder and not a JEDEC code.
+The version is 4'h2 from release 1.1, which added the error cause of
+section 4.3, and 4'h1 in release 1.0. Chip integration sets the
+manufacturer identity to the chip maker's JEDEC code. The default 11'h000
+is a placeholder and not a JEDEC code.
 
 The MBIST data register shifts from ``tdi`` at bit 65 towards ``tdo`` at
 bit 0.

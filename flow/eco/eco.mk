@@ -1,0 +1,98 @@
+# ============================================================================
+# eco.mk : release 1.1 ECO on the release 1.0 layouts
+# ============================================================================
+
+# The release 1.0 sources stay as they are. The patches of eco/ are applied
+# to a copy of the tree under build/eco/tree, which is resynthesized and
+# from which the own checks of the ECO run. The ECO stages start from the
+# routed databases that the release 1.0 rules build.
+ECO          := build/eco
+ECO_TREE     := $(ECO)/tree
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPY     := Makefile checks constraints designs flow model rtl sim tb tests tools
+ECO_RTL      := $(addprefix $(ECO_TREE)/,$(RTL))
+ECO_FILES     = $(shell find $(ECO_COPY) -type f ! -name '*.pyc' | sort)
+
+EP := $(ECO)/pfe_partition
+EE := $(ECO)/pfe_engine
+
+# ---------------------------------------------------------------- patched tree
+$(ECO)/tree.md5: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_FILES),$(ECO_PATCHES))
+
+$(ECO_TREE)/patched: $(ECO)/tree.md5
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r $(ECO_COPY) $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; \
+	done
+	cp $(ECO)/tree.md5 $@
+
+# ---------------------------------------------------------------- resynthesis
+# eco_synth LEVEL, FOLDER, BLACKBOX
+define eco_synth
+$2/1_synth.md5: $(ECO_TREE)/patched FORCE
+	$$(call stamp,$$@,$(ECO_RTL) $(addprefix $(ECO_TREE)/,$(wildcard constraints/$1/*.sdc)) \
+	  $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VT) $(SYNTH_DONT_USE))
+
+$2/1_synth.v: $2/1_synth.md5
+	rm -rf $2/synth_stages
+	$$(call run_stage,$2/logs/1_synth.log, \
+	  SYNTH_TOP=$1 SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO_TREE)/constraints/$1/flow.sdc \
+	  SYNTH_LIBS="$(SYNTH_LIB_SS) $(if $3,,$(MACRO_LIBS))" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
+	  $(if $3,SYNTH_BLACKBOX=$3) SYNTH_STAGES=$2/synth_stages SYNTH_OUT=$$@ THREADS=$(THREADS) \
+	  $(SYNTH) $(SYNTH_SCRIPT))
+endef
+
+$(eval $(call eco_synth,pfe_partition,$(EP),))
+$(eval $(call eco_synth,pfe_engine,$(EE),pfe_partition))
+
+# ---------------------------------------------------------------- partition ECO
+# The ECO stage takes the place of the route stage, so the release's final
+# stage reads its database as it stands.
+EP_ENV := LEVEL=pfe_partition FLOW_DIR=$(P_FLOW) BUILD_DIR=$(EP) SDC_FILE=$(P_SDC) THREADS=$(THREADS)
+
+$(EP)/5_route.md5: $(P)/6_final.odb $(EP)/1_synth.v FORCE
+	$(call stamp,$@,$(P)/6_final.odb $(P_SDCS) $(P_SETUP) flow/lib/corners.tcl \
+	  flow/eco/eco_cells.tcl flow/eco/partition.tcl,)
+
+$(EP)/5_route.odb: $(EP)/5_route.md5
+	$(call run_stage,$(EP)/logs/5_eco.log, \
+	  $(EP_ENV) ECO_START=$(P)/6_final.odb THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/eco/partition.tcl)
+
+$(EP)/6_final.md5: $(EP)/5_route.odb FORCE
+	$(call stamp,$@,$< $(P_SDCS) $(P_SETUP) flow/lib/corners.tcl flow/lib/final.tcl,)
+
+$(EP)/6_final.odb $(EP)/6_final.def $(EP)/6_final.v $(EP)/6_final.spef &: $(EP)/6_final.md5
+	$(call run_stage,$(EP)/logs/6_final.log,$(EP_ENV) $(PNR) flow/lib/final.tcl)
+
+$(EP)/6_final.gds: $(EP)/6_final.def flow/lib/gds.py
+	$(call run_stage,$(EP)/logs/6_gds.log, \
+	  $(KLAYOUT) -zz -r flow/lib/gds.py -rd def_file=$< -rd out=$@ -rd top=pfe_partition \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(P_LEFS)" -rd gds="$(P_CELL_GDS)" \
+	  -rd empty="fakeram_.* fakeregfile_.*")
+
+# The chains are those of release 1.0, which the ECO leaves as they are.
+$(EP)/scan_chains.txt: $(P)/scan_chains.txt
+	cp $< $@
+
+$(EP)/views.md5: $(EP)/6_final.odb FORCE
+	$(call stamp,$@,$< $(EP)/6_final.spef $(P_SDCS) flow/lib/common.tcl flow/lib/abstract.tcl,)
+
+$(EP)/pfe_partition.lef $(EP)/pfe_partition_slow.lib &: $(EP)/views.md5
+	$(call run_stage,$(EP)/logs/views_slow.log, \
+	  $(EP_ENV) TIMING_VIEWS=1 VIEW_STAGE=6_final VIEW_CORNER=SS $(PNR) flow/lib/abstract.tcl)
+
+$(EP)/pfe_partition_fast.lib: $(EP)/views.md5
+	$(call run_stage,$(EP)/logs/views_fast.log, \
+	  $(EP_ENV) TIMING_VIEWS=1 VIEW_STAGE=6_final VIEW_CORNER=FF $(PNR) flow/lib/abstract.tcl)
+
+$(EP)/pfe_partition_typical.lib: $(EP)/views.md5
+	$(call run_stage,$(EP)/logs/views_typical.log, \
+	  $(EP_ENV) TIMING_VIEWS=1 VIEW_STAGE=6_final VIEW_CORNER=TT $(PNR) flow/lib/abstract.tcl)
+
+.PHONY: eco-tree eco-partition
+eco-tree: $(ECO_TREE)/patched
+eco-partition: $(EP)/6_final.odb $(EP)/6_final.gds $(EP)/scan_chains.txt $(EP)/pfe_partition.lef \
+               $(EP)/pfe_partition_slow.lib $(EP)/pfe_partition_fast.lib $(EP)/pfe_partition_typical.lib

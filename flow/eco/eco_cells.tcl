@@ -1,0 +1,196 @@
+# ============================================================================
+# eco_cells.tcl : register lookup, cell insertion and placement
+# ============================================================================
+
+# ---------------------------------------------------------------- registers
+# Registers keep their RTL names through synthesis, with a suffix for the
+# register kind ($_DFF_P_ and the like) and escaped brackets, which the
+# lookup strips.
+proc eco_index_registers {} {
+  set ::eco_registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] -> name]} {
+      dict set ::eco_registers $name $inst
+    }
+  }
+}
+
+proc eco_register {name} {
+  if {![dict exists $::eco_registers $name]} {
+    error "eco: no register $name"
+  }
+  return [dict get $::eco_registers $name]
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# ---------------------------------------------------------------- new cells
+# Each new cell drives a new net, its name with _out, since a netlist
+# reader takes a cell and a net of one name as a clash. Every net that
+# gains or loses a pin is kept for the incremental route.
+set eco_cells {}
+set eco_nets  [dict create]
+set eco_fill_removed {}
+
+proc eco_touch {net} {
+  dict set ::eco_nets [$net getName] $net
+}
+
+proc eco_cell {name master inputs} {
+  set block [ord::get_db_block]
+  set master_object [[ord::get_db] findMaster $master]
+  if {$master_object eq "NULL"} {
+    error "eco: no cell $master"
+  }
+  set inst [odb::dbInst_create $block $master_object $name]
+  dict for {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+    eco_touch $net
+  }
+  set output [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm Y] connect $output
+  eco_touch $output
+  lappend ::eco_cells $inst
+  return $output
+}
+
+proc eco_reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+  puts "eco: [$inst getName]/$pin from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to [$net getName]"
+}
+
+# ---------------------------------------------------------------- placement
+# The routed layout has no spare cells and its rows are full of fill and
+# decap. A new cell goes to the nearest run of fill and decap wide enough
+# for it, in the rows around its load. Only the fill under it is removed,
+# no logic cell moves, and the gap left over is filled again afterwards.
+set eco_fill_pattern {^(FILLER|DECAP)}
+set eco_row_reach    20
+
+# cells of each row, by row number from the lowest row
+proc eco_index_rows {} {
+  set block [ord::get_db_block]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+  set ::eco_rows [lmap entry $rows {lindex $entry 1}]
+  set ::eco_row_bottom [lindex $rows 0 0]
+  set ::eco_row_height [[lindex $::eco_rows 0] getBBox]
+  set ::eco_row_height [expr {[$::eco_row_height yMax] - [$::eco_row_height yMin]}]
+  set ::eco_row_cells [dict create]
+  foreach inst [$block getInsts] {
+    eco_row_add $inst
+  }
+}
+
+proc eco_row_span {inst} {
+  set box [$inst getBBox]
+  set first [expr {max(0, ([$box yMin] - $::eco_row_bottom) / $::eco_row_height)}]
+  set last  [expr {([$box yMax] - $::eco_row_bottom - 1) / $::eco_row_height}]
+  return [list $first $last]
+}
+
+proc eco_row_add {inst} {
+  lassign [eco_row_span $inst] first last
+  for {set index $first} {$index <= $last} {incr index} {
+    dict lappend ::eco_row_cells $index $inst
+  }
+}
+
+proc eco_row_remove {inst} {
+  lassign [eco_row_span $inst] first last
+  for {set index $first} {$index <= $last} {incr index} {
+    dict set ::eco_row_cells $index [lsearch -all -inline -exact -not [dict get $::eco_row_cells $index] $inst]
+  }
+}
+
+proc eco_row_cells {index} {
+  set cells {}
+  if {[dict exists $::eco_row_cells $index]} {
+    foreach inst [dict get $::eco_row_cells $index] {
+      set box [$inst getBBox]
+      lappend cells [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  return [lsort -integer -index 0 $cells]
+}
+
+proc eco_place {inst near} {
+  set block [ord::get_db_block]
+  set near_box [$near getBBox]
+  set target_x [$near_box xMin]
+  set target_y [$near_box yMin]
+  set width [[$inst getMaster] getWidth]
+
+  # rows by distance from the load
+  set rows {}
+  foreach row $::eco_rows {
+    set row_y [[$row getBBox] yMin]
+    set index [expr {($row_y - $::eco_row_bottom) / $::eco_row_height}]
+    lappend rows [list [expr {abs($row_y - $target_y)}] $index $row]
+  }
+  set rows [lrange [lsort -integer -index 0 $rows] 0 $::eco_row_reach]
+
+  set best {}
+  foreach entry $rows {
+    lassign $entry row_distance index row
+    if {$best ne {} && $row_distance >= [lindex $best 0]} {
+      break
+    }
+    set site_width [[$row getSite] getWidth]
+    set row_box [$row getBBox]
+    set edge [$row_box xMin]
+    set free_start $edge
+    set row_end [$row_box xMax]
+    foreach cell [concat [eco_row_cells $index] [list [list $row_end $row_end {}]]] {
+      lassign $cell x_low x_high cell_inst
+      if {$cell_inst ne {} && ([regexp $::eco_fill_pattern [[$cell_inst getMaster] getName]]
+                               || $x_high <= $edge || $x_low >= $row_end)} {
+        continue
+      }
+
+      # free stretch from free_start to x_low, fill included
+      set low [expr {min(max($target_x, $free_start), $x_low - $width)}]
+      set low [expr {$edge + (($low - $edge + $site_width - 1) / $site_width) * $site_width}]
+      if {$low >= $free_start && $low + $width <= $x_low} {
+        set distance [expr {$row_distance + abs($low - $target_x)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $index $row $low]
+        }
+      }
+      set free_start [expr {max($free_start, $x_high)}]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no room for [$inst getName] near [$near getName]"
+  }
+
+  # fill under the new cell goes
+  lassign $best distance index row x
+  set y [[$row getBBox] yMin]
+  foreach cell [eco_row_cells $index] {
+    lassign $cell x_low x_high cell_inst
+    if {$x_high > $x && $x_low < $x + $width} {
+      eco_row_remove $cell_inst
+      lappend ::eco_fill_removed [$cell_inst getName]
+      odb::dbInst_destroy $cell_inst
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  eco_row_add $inst
+  puts [format "eco: %s placed at %.3f %.3f, %.3f um from %s" [$inst getName] \
+    [$block dbuToMicrons $x] [$block dbuToMicrons $y] [$block dbuToMicrons $distance] [$near getName]]
+}
