@@ -96,3 +96,43 @@ $(EP)/pfe_partition_typical.lib: $(EP)/views.md5
 eco-tree: $(ECO_TREE)/patched
 eco-partition: $(EP)/6_final.odb $(EP)/6_final.gds $(EP)/scan_chains.txt $(EP)/pfe_partition.lef \
                $(EP)/pfe_partition_slow.lib $(EP)/pfe_partition_fast.lib $(EP)/pfe_partition_typical.lib
+
+# ---------------------------------------------------------------- engine ECO
+# The engine reads the ECO partition through its abstract and timing views,
+# and its own placement, pins and clock tree stay as released.
+EE_ENV := LEVEL=pfe_engine FLOW_DIR=$(E_FLOW) BUILD_DIR=$(EE) SDC_FILE=$(E_SDC) THREADS=$(THREADS) \
+          PARTITION_LEF=$(EP)/pfe_partition.lef PARTITION_LIB=$(EP)/pfe_partition_slow.lib
+EE_PART_LIBS := $(EP)/pfe_partition_slow.lib $(EP)/pfe_partition_fast.lib $(EP)/pfe_partition_typical.lib
+
+$(EE)/5_3_eco.md5: $(E)/6_final.odb $(EE)/1_synth.v $(EP)/pfe_partition.lef $(EE_PART_LIBS) FORCE
+	$(call stamp,$@,$(E)/6_final.odb $(EP)/pfe_partition.lef $(EE_PART_LIBS) $(E_SDCS) $(E_SCRIPTS) \
+	  flow/eco/eco_cells.tcl flow/eco/engine.tcl,)
+
+$(EE)/5_3_eco.odb: $(EE)/5_3_eco.md5
+	$(call run_stage,$(EE)/logs/5_3_eco.log, \
+	  $(EE_ENV) ECO_START=$(E)/6_final.odb THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/eco/engine.tcl)
+
+$(EE)/6_final.md5: $(EE)/5_3_eco.odb FORCE
+	$(call stamp,$@,$< $(EE_PART_LIBS) $(E_SDCS) $(E_SCRIPTS),)
+
+$(EE)/6_final.odb $(EE)/6_final.def $(EE)/6_final.v $(EE)/6_final.spef &: $(EE)/6_final.md5
+	$(call run_stage,$(EE)/logs/6_final.log,$(EE_ENV) $(PNR) $(E_FLOW)/stage_final.tcl)
+
+EE_LEFS := $(filter-out $(E_PART_LEF),$(E_LEFS)) $(EP)/pfe_partition.lef
+
+$(EE)/6_gds.md5: $(EE)/6_final.def $(EP)/6_final.gds FORCE
+	$(call stamp,$@,$< $(EP)/6_final.gds flow/lib/gds.py $(E_FLOW)/gds_blocks.py,$(E_CELL_GDS))
+
+$(EE)/6_final.gds: $(EE)/6_gds.md5
+	$(call run_stage,$(EE)/logs/6_gds.log, \
+	  $(KLAYOUT) -zz -r flow/lib/gds.py -rd def_file=$(EE)/6_final.def -rd out=$@ -rd top=pfe_engine \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(EE_LEFS)" \
+	  -rd gds="$(E_CELL_GDS) $(EP)/6_final.gds" -rd empty="" && \
+	  $(KLAYOUT) -zz -r $(E_FLOW)/gds_blocks.py -rd gds=$@ -rd top=pfe_engine -rd blocks=pfe_partition)
+
+$(EE)/scan_chains.txt: $(E)/scan_chains.txt
+	cp $< $@
+
+.PHONY: eco-engine eco-layouts
+eco-engine: $(EE)/6_final.odb $(EE)/6_final.gds $(EE)/scan_chains.txt
+eco-layouts: eco-partition eco-engine macro-views

@@ -33,9 +33,11 @@ proc eco_pin_net {inst pin} {
 # ---------------------------------------------------------------- new cells
 # Each new cell drives a new net, its name with _out, since a netlist
 # reader takes a cell and a net of one name as a clash. Every net that
-# gains or loses a pin is kept for the incremental route.
+# gains or loses a pin is kept for the incremental route. A net that loses
+# a pin loses its wire too, because the old wire still reaches that pin.
 set eco_cells {}
 set eco_nets  [dict create]
+set eco_cut   [dict create]
 set eco_fill_removed {}
 
 proc eco_touch {net} {
@@ -65,6 +67,7 @@ proc eco_reconnect {inst pin net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     eco_touch $old
+    dict set ::eco_cut [$old getName] $old
     $iterm disconnect
   }
   $iterm connect $net
@@ -193,4 +196,74 @@ proc eco_place {inst near} {
   eco_row_add $inst
   puts [format "eco: %s placed at %.3f %.3f, %.3f um from %s" [$inst getName] \
     [$block dbuToMicrons $x] [$block dbuToMicrons $y] [$block dbuToMicrons $distance] [$near getName]]
+}
+
+# ---------------------------------------------------------------- route
+# The router moves wires that are in its way, and at the top level that
+# rerouted about a hundred nets around the spine for a change of six
+# gates. Every other routed net is therefore held for the route as special
+# wiring of its own shapes, which the router never moves, and gets its
+# wire back unchanged afterwards. A net that lost a pin loses its wire,
+# because the old wire still reaches that pin, and a net that gained one
+# keeps its wire and gets a branch.
+proc eco_route {report_name} {
+  set block [ord::get_db_block]
+  dict for {name net} $::eco_cut {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  set held {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $::eco_nets [$net getName]]} {
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set via_box [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$via_box xMin]}] \
+          [expr {[$shape yMin] - [$via_box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special]
+  }
+  puts "eco: [llength $held] nets held, [dict size $::eco_nets] routed: [lsort [dict keys $::eco_nets]]"
+  puts "eco: [dict size $::eco_cut] of them lost their wires: [lsort [dict keys $::eco_cut]]"
+
+  global_route -congestion_report_file [report_file ${report_name}_congestion.rpt]
+  detailed_route -output_drc [report_file ${report_name}_drc.rpt] -verbose 1
+
+  foreach entry $held {
+    lassign $entry net wire special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+  }
+
+  # the whole layout again, held wires back in place
+  set drc_file [report_file ${report_name}_check.rpt]
+  detailed_route -check_only -output_drc $drc_file -verbose 1
+  set file [open $drc_file]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$violations != 0} {
+    error "eco: $violations routing violations on the finished layout, see $drc_file"
+  }
+  check_antennas -report_file [report_file ${report_name}_antennas.rpt]
+  set faults [check_wiring]
+  if {$faults != 0} {
+    error "eco: $faults wiring faults after the route"
+  }
 }

@@ -62,22 +62,7 @@ check_placement -verbose
 puts "eco: [llength $eco_cells] cells added, [llength $eco_fill_removed] fill and decap cells removed under them"
 
 # ---------------------------------------------------------------- route
-# Only nets that gained or lost a pin lose their wires. The router keeps
-# every other wire and moves one only to make way.
-global_route -start_incremental
-dict for {name net} $eco_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $eco_nets] nets routed again: [lsort [dict keys $eco_nets]]"
-global_route -end_incremental -congestion_report_file [report_file 5_eco_congestion.rpt]
-detailed_route -output_drc [report_file 5_eco_drc.rpt] -verbose 1
-check_antennas -report_file [report_file 5_eco_antennas.rpt]
-set faults [check_wiring]
-if {$faults != 0} {
-  error "eco: $faults wiring faults after the route"
-}
+eco_route 5_eco
 
 # ---------------------------------------------------------------- results
 save_stage 5_route
