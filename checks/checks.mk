@@ -85,19 +85,26 @@ check-flat-timing: $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode).status)
 	echo "flat timing: PASS"
 
 # ---------------------------------------------------------------- bad input
-# An insertion limit of 300 ps, which no routed engine meets, must end the
-# check with exit 1 and a FAIL line for the insertion.
+# Each bad input must end the check with exit 1 and its FAIL line: an
+# insertion limit of 300 ps, which no routed engine meets, and an empty
+# list of scan ports, which leaves the scan port registers unlisted.
+# flat_selftest CASE, SETTING, FAIL LINE
+define flat_selftest
+	@status=0; $(FLAT_ENV) FLAT_REPORT_DIR=$(FLAT_DIR)/selftest/$1 FLAT_MODE=func $2 \
+	  $(PNR) checks/flat_timing.tcl > $(FLAT_DIR)/selftest/$1.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)' $(FLAT_DIR)/selftest/$1.log; \
+	if [ $$status -ne 1 ]; then \
+	  echo "selftest: the check ended with $$status on $1, not 1"; exit 1; \
+	fi; \
+	grep -q '^FAIL func *$3' $(FLAT_DIR)/selftest/$1.log \
+	  || { echo "selftest: no FAIL line for $3 on $1"; exit 1; }; \
+	echo "selftest: the check failed on $1 as expected"
+endef
+
 check-flat-timing-selftest:
 	@mkdir -p $(FLAT_DIR)/selftest
-	@status=0; $(FLAT_ENV) FLAT_REPORT_DIR=$(FLAT_DIR)/selftest FLAT_MODE=func FLAT_INSERTION_LIMIT=300 \
-	  $(PNR) checks/flat_timing.tcl > $(FLAT_DIR)/selftest/func.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL)' $(FLAT_DIR)/selftest/func.log; \
-	if [ $$status -ne 1 ]; then \
-	  echo "selftest: the check ended with $$status on a 300 ps limit, not 1"; exit 1; \
-	fi; \
-	grep -q '^FAIL func *insertion max' $(FLAT_DIR)/selftest/func.log \
-	  || { echo "selftest: no FAIL line for the insertion"; exit 1; }; \
-	echo "selftest: the check failed on the 300 ps limit as expected"
+	$(call flat_selftest,insertion,FLAT_INSERTION_LIMIT=300,insertion max)
+	$(call flat_selftest,scan_ports,FLAT_SCAN_PORTS=,unlisted port registers)
 
 # ---------------------------------------------------------------- threshold voltages
 # SLVT at most 28% of the cells of each level; the engine counts its eight

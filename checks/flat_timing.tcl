@@ -24,6 +24,7 @@ set partitions  {u_partition_0 u_partition_1 u_partition_2 u_partition_3
 set macro_pins  {fakeram_256x64 {clk} fakeregfile_128x64 {rclk wclk}}
 set port_inputs  {hdr_tvalid hdr_tdata[*] hdr_tuser[*] vrd_tready core_rst_n}
 set port_outputs {hdr_tready vrd_tvalid vrd_tdata[*]}
+set scan_ports   [expr {[info exists ::env(FLAT_SCAN_PORTS)] ? $::env(FLAT_SCAN_PORTS) : {scan_en test_mode scan_in[*] scan_out[*]}}]
 set failures 0
 
 proc verdict {pass check figure limit} {
@@ -49,23 +50,41 @@ proc clock_arrival {pin} {
   return ""
 }
 
-# Names of the registers that the header, verdict and reset ports reach
-# through logic alone: the engine's port registers.
-proc port_register_names {} {
+# Names of the registers of a clock, flops and latches, that the given
+# ports reach through logic alone.
+proc port_register_names {clock ports} {
   set registers [dict create]
-  foreach cell [all_registers -edge_triggered -cells] {
+  foreach cell [all_registers -clock $clock -cells] {
     dict set registers [get_full_name $cell] 1
   }
-  set names {}
-  foreach cell [concat \
-      [get_fanout -from [get_ports $::port_inputs] -endpoints_only -only_cells] \
-      [get_fanin  -to   [get_ports $::port_outputs] -startpoints_only -only_cells]] {
-    set name [get_full_name $cell]
-    if {[dict exists $registers $name] && $name ni $names} {
-      lappend names $name
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    switch [get_property $port direction] {
+      input  { lappend inputs $port }
+      output { lappend outputs $port }
     }
   }
-  return $names
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells]
+  }
+  set names [dict create]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# The engine's port registers, those of the header, verdict and reset ports.
+proc window_register_names {clock} {
+  port_register_names $clock [get_ports [concat $::port_inputs $::port_outputs]]
 }
 
 # The port budgets count from the mean clock arrival at the engine's port
@@ -81,7 +100,7 @@ proc port_budget_reference {clock} {
     }
   }
   set name [get_name [get_clocks $clock]]
-  set pins [get_pins [lmap cell [port_register_names] {string cat $cell /CLK}]]
+  set pins [get_pins [lmap cell [window_register_names $name] {string cat $cell /CLK}]]
   set times {}
   foreach corner $::corners {
     set values {}
@@ -233,7 +252,7 @@ foreach entry $arrivals {
 close $file
 
 # ---------------------------------------------------------------- port registers
-set port_registers [port_register_names]
+set port_registers [window_register_names $engine_clock]
 if {[llength $port_registers] == 0} {
   fatal "no port registers"
 }
@@ -250,6 +269,45 @@ set low  [tcl::mathfunc::min {*}$port_arrivals]
 set high [tcl::mathfunc::max {*}$port_arrivals]
 verdict [expr {$low >= $window_low && $high <= $window_high}] "port registers (ps)" \
   [format "%.1f-%.1f" $low $high] "$window_low-$window_high"
-puts [format "     %-8s %d port registers" $mode [llength $port_registers]]
+
+# The scan ports meet the chip's scan controller, which uses them only in
+# shift, at 100 MHz with 5 ns budgets. Their registers (the chain heads and
+# the tail lockup latches) are counted but kept out of the window, which
+# comes from the 595 ps target of the MAC and the packet buffer.
+set scan_registers {}
+if {[llength $scan_ports]} {
+  foreach name [port_register_names $engine_clock [get_ports $scan_ports]] {
+    if {$name ni $port_registers} {
+      lappend scan_registers $name
+    }
+  }
+}
+
+# The remaining ports are the two clocks and the TAP's, whose registers
+# run on tck. An engine clock register on any other port path is missing
+# from both lists above and fails the check.
+set every_port [concat [all_inputs -no_clocks] [all_outputs]]
+set unlisted {}
+foreach name [port_register_names $engine_clock $every_port] {
+  if {$name ni $port_registers && $name ni $scan_registers} {
+    lappend unlisted $name
+  }
+}
+verdict [expr {[llength $unlisted] == 0}] "unlisted port registers" [llength $unlisted] "0"
+foreach name [lrange $unlisted 0 9] {
+  puts [format "     %-8s unlisted port register %s" $mode $name]
+}
+puts [format "     %-8s %d port registers, %d on the header, reset and verdict ports, %d on the scan ports" \
+  $mode [expr {[llength $port_registers] + [llength $scan_registers] + [llength $unlisted]}] \
+  [llength $port_registers] [llength $scan_registers]]
+
+set file [open $report_dir/$mode.port_registers.txt w]
+foreach {group names} [list window $port_registers scan $scan_registers unlisted $unlisted] {
+  foreach name [lsort $names] {
+    set late [clock_arrival [get_pins $name/CLK]]
+    puts $file [format "%-8s %8s %s" $group [expr {$late eq "" ? "-" : [format %.1f $late]}] $name]
+  }
+}
+close $file
 
 exit [expr {$failures > 0}]
