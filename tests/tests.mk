@@ -8,6 +8,7 @@ SCAN_ENGINE_NETLIST      ?= build/pfe_engine/6_final.v
 SCAN_ENGINE_CHAINS       ?= build/pfe_engine/scan_chains.txt
 XCHECK_PARTITION_NETLIST ?= build/pfe_partition/1_synth.v
 XCHECK_ENGINE_NETLIST    ?= build/pfe_engine/1_synth.v
+XCHECK_DATA_OUTPUTS      ?=
 
 SCAN_PERIOD_NS ?= 10
 SCAN_PATTERNS  ?= 32
@@ -188,7 +189,7 @@ xcheck-partition: $(CELL_MODELS)
 	rm -rf $(XCHECK)/partition && mkdir -p $(XCHECK)/partition
 	cp $(XCHECK_PARTITION_NETLIST) $(XCHECK)/partition/pfe_partition.v
 	tclsh tests/xcheck/xcheck_bench.tcl -out $(XCHECK)/partition \
-	  -netlist $(XCHECK)/partition/pfe_partition.v
+	  -netlist $(XCHECK)/partition/pfe_partition.v -data-outputs "$(XCHECK_DATA_OUTPUTS)"
 	$(call sim_files,$(XCHECK)/partition/files.f,$(XCHECK)/partition/pfe_partition.v, \
 	  tests/xcheck/xcheck_tb.sv,$(XCHECK)/partition)
 	$(SIM) $(SIM_OPTS) -f $(XCHECK)/partition/files.f $(SIM_TOP) xcheck_tb \
@@ -201,7 +202,8 @@ xcheck-engine: $(CELL_MODELS)
 	cp $(XCHECK_ENGINE_NETLIST) $(XCHECK)/engine/pfe_engine.v
 	cp $(XCHECK_PARTITION_NETLIST) $(XCHECK)/engine/pfe_partition.v
 	tclsh tests/xcheck/xcheck_bench.tcl -out $(XCHECK)/engine \
-	  -netlist $(XCHECK)/engine/pfe_engine.v -partition-netlist $(XCHECK)/engine/pfe_partition.v
+	  -netlist $(XCHECK)/engine/pfe_engine.v -partition-netlist $(XCHECK)/engine/pfe_partition.v \
+	  -data-outputs "$(XCHECK_DATA_OUTPUTS)"
 	$(call sim_files,$(XCHECK)/engine/files.f, \
 	  $(XCHECK)/engine/pfe_partition.v $(XCHECK)/engine/pfe_engine.v, \
 	  tests/xcheck/xcheck_tb.sv,$(XCHECK)/engine)

@@ -136,3 +136,64 @@ $(EE)/scan_chains.txt: $(E)/scan_chains.txt
 .PHONY: eco-engine eco-layouts
 eco-engine: $(EE)/6_final.odb $(EE)/6_final.gds $(EE)/scan_chains.txt
 eco-layouts: eco-partition eco-engine macro-views
+
+# ---------------------------------------------------------------- own checks on the ECO netlists
+# The checks run in the patched tree, so that the benches are those of
+# release 1.1, on the ECO layouts. The engine's floorplan check reads the
+# partition's chain order, which the ECO keeps, from the release build.
+# Stuck-cell location is not rerun: it depends only on the chains, which the
+# ECO leaves as they are.
+ECO_DIR := $(abspath $(ECO))
+ECO_CHECK_VARS := THREADS=$(THREADS) FLOORPLAN_STAGE=6_final \
+  SCAN_PARTITION_NETLIST=$(ECO_DIR)/pfe_partition/6_final.v \
+  SCAN_PARTITION_CHAINS=$(ECO_DIR)/pfe_partition/scan_chains.txt \
+  SCAN_ENGINE_NETLIST=$(ECO_DIR)/pfe_engine/6_final.v \
+  SCAN_ENGINE_CHAINS=$(ECO_DIR)/pfe_engine/scan_chains.txt \
+  MBIST_PARTITION_NETLIST=$(ECO_DIR)/pfe_partition/6_final.v \
+  MBIST_ENGINE_NETLIST=$(ECO_DIR)/pfe_engine/6_final.v \
+  VT_PARTITION=$(ECO_DIR)/pfe_partition/6_final.v VT_ENGINE=$(ECO_DIR)/pfe_engine/6_final.v \
+  FLAT_TOP=$(ECO_DIR)/pfe_engine/6_final FLAT_PARTITION=$(ECO_DIR)/pfe_partition/6_final
+
+ECO_CHECKS := check-vt scan-sim-partition scan-sim-engine check-flat-timing model-test mbist-fault mbist-gate
+
+# The four-state reset check runs on the resynthesized netlists, as at
+# release 1.0, and on the routed ECO netlists with scan_out as a data
+# output.
+ECO_XCHECK_ROUTED := XCHECK=build/xcheck_routed XCHECK_DATA_OUTPUTS=scan_out \
+  XCHECK_PARTITION_NETLIST=$(ECO_DIR)/pfe_partition/6_final.v \
+  XCHECK_ENGINE_NETLIST=$(ECO_DIR)/pfe_engine/6_final.v
+ECO_XCHECK_SYNTH := XCHECK_PARTITION_NETLIST=$(ECO_DIR)/pfe_partition/1_synth.v \
+  XCHECK_ENGINE_NETLIST=$(ECO_DIR)/pfe_engine/1_synth.v
+
+.PHONY: eco-checks
+eco-checks: eco-layouts
+	@status=0; \
+	$(MAKE) -C $(ECO_TREE) --no-print-directory check-floorplan-partition $(ECO_CHECK_VARS) \
+	  FPCHECK_PARTITION=$(ECO_DIR)/pfe_partition || { echo "FAIL  check-floorplan-partition"; status=1; }; \
+	$(MAKE) -C $(ECO_TREE) --no-print-directory check-floorplan-engine $(ECO_CHECK_VARS) \
+	  FPCHECK_ENGINE=$(ECO_DIR)/pfe_engine FPCHECK_PARTITION=$(abspath $(P)) \
+	  || { echo "FAIL  check-floorplan-engine"; status=1; }; \
+	for settings in "$(ECO_XCHECK_SYNTH)" "$(ECO_XCHECK_ROUTED)"; do \
+	  for target in xcheck-partition xcheck-engine; do \
+	    $(MAKE) -C $(ECO_TREE) --no-print-directory $$target $(ECO_CHECK_VARS) $$settings \
+	      || { echo "FAIL  $$target $$settings"; status=1; }; \
+	  done; \
+	done; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) -C $(ECO_TREE) --no-print-directory $$target $(ECO_CHECK_VARS) \
+	    || { echo "FAIL  $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- sign-off of the ECO
+# Release 1.0's layouts, the patched tree, the ECO stages, the sign-off
+# command on both ECO configurations (the partition first, because the
+# engine's levels check reads its run) and the own checks. Every step
+# runs, and the target fails if any failed.
+.PHONY: eco-signoff
+eco-signoff: eco-layouts
+	@status=0; \
+	$(SIGNOFF) run signoff/pfe_partition_eco.toml --out build/signoff/pfe_partition_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pfe_engine_eco.toml --out build/signoff/pfe_engine_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status

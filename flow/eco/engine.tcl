@@ -63,6 +63,10 @@ check_placement -verbose
 puts "eco: [llength $eco_cells] cells added, [llength $eco_fill_removed] fill and decap cells removed under them"
 
 # ---------------------------------------------------------------- route
+# The decode's output runs up the spine beside the core_clk trunk, which
+# is on M6 and M7. Kept to M2 to M5, it adds no coupling to the trunk and
+# so no insertion delay.
+set_net_routing -layers M2-M5 [get_nets eco_idcode_no_capture_out]
 eco_route 5_3_eco
 
 # ---------------------------------------------------------------- results

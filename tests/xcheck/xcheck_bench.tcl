@@ -2,12 +2,13 @@
 # xcheck_bench.tcl : DUT include of the four-state reset testbench
 # ============================================================================
 #
-# tclsh xcheck_bench.tcl -out DIR -netlist FILE ?-partition-netlist FILE?
+# tclsh xcheck_bench.tcl -out DIR -netlist FILE ?-partition-netlist FILE? ?-data-outputs NAMES?
 
 array set option {
   -out               ""
   -netlist           ""
   -partition-netlist ""
+  -data-outputs      ""
 }
 foreach {name value} $argv {
   if {![info exists option($name)]} {
@@ -23,8 +24,15 @@ foreach name {-out -netlist} {
   }
 }
 
-# Control outputs of both levels, which qualify the data outputs
-set control_outputs {hdr_tready vrd_tvalid tdo scan_out cr_release res_valid bist_done bist_fail}
+# Control outputs of both levels, which qualify the data outputs. In a
+# routed netlist scan_out carries the last cell of a chain, a data register
+# without reset, so it is given there as a data output.
+set control_outputs {}
+foreach name {hdr_tready vrd_tvalid tdo scan_out cr_release res_valid bist_done bist_fail} {
+  if {$name ni $option(-data-outputs)} {
+    lappend control_outputs $name
+  }
+}
 
 # Idle input values, 0 for any input not listed
 set idle_values {
