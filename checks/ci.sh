@@ -60,6 +60,15 @@ step signoff_partition_early \
 step signoff_engine_early \
   signoff_run signoff/pfe_engine.toml build/signoff/ci_engine_early --early build/pfe_engine/1_synth.v -j "$JOBS"
 
+# ---------------------------------------------------------------- release 1.1 ECO
+# The patched copy of the tree, and the ECO configurations' function checks
+# on it. The ECO layouts need the release layouts and run outside CI.
+step eco_tree make eco-tree
+step signoff_partition_eco_function \
+  signoff_run signoff/pfe_partition_eco.toml build/signoff/ci_partition_eco --only lock,design,bench -j "$JOBS"
+step signoff_engine_eco_function \
+  signoff_run signoff/pfe_engine_eco.toml build/signoff/ci_engine_eco --only lock,design,bench -j "$JOBS"
+
 # ---------------------------------------------------------------- tally
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -42,7 +42,10 @@ Engine outline                  283.0 x 394.2 um   run E13, section 11.2
 The RTL was frozen at commit 60c831b. A later change of the RTL needs a
 reason from a report, a review or a failing test. The engine reset port,
 the TAP update edge and the IDCODE parameters changed at commit f76134d for
-the reasons given in the Stirling-PFE Design Review, section 3.
+the reasons given in the Stirling-PFE Design Review, section 3. Release 1.0
+is signed off and frozen. Release 1.1 adds the error cause to the rule
+field and moves the IDCODE version to 4'h2, as an ECO on the release 1.0
+layouts (section 14).
 
 2 Levels, Clocks and Modes
 ==========================
@@ -518,7 +521,8 @@ later than the budgets assume.
 The engine's port registers (the ``core_rst_n`` pin register, the intake
 register, the ``hdr_tready`` register and the verdict output registers)
 therefore get an insertion delay of 565 to 595 ps at SS. The difference to
-the neighbours stays within the 30 ps that the sign-off clock check allows.
+the neighbours stays within the 5% of the period (55.5 ps) that the sign-off
+clock check allows on ASAP7.
 The top's tree delays these branches into the window, later than its
 other registers. The flat timing script checks the window.
 
@@ -539,7 +543,7 @@ registers (section 9.3). The engine's constraints take the register nearest
 the mean over the engine's own registers, with the partitions as blocks,
 which is what the sign-off command's port budgets count from. That mean lies
 below the port registers' mean by the top's other registers, within the
-30 ps that the sign-off clock check allows. The flat timing script links the
+55.5 ps that the sign-off clock check allows. The flat timing script links the
 partitions' netlists in and counts from the register nearest the port
 registers' mean, as stated above. The budgets are listed below.
 
@@ -797,8 +801,157 @@ headers, and more than 16 walkers would need more header storage and more
 than 64 macros. W is therefore 12 to 16, and a partition that falls short of
 its estimate at W = 16 has its estimate corrected and is not padded.
 
-14 References
-=============
+14 Release 1.1 ECO
+==================
+
+14.1 Change
+-----------
+
+In release 1.0 every error verdict 4'hF of an inner node carries the
+node's address as its rule, so the diagram compiler cannot tell a node
+that breaks the word rule from a cyclic diagram. Release 1.1 puts the
+cause into rule bits 11:10, above the 10-bit address (Stirling-PFE
+Interface Specification, section 4.3). Cause 1 marks a broken word rule
+and cause 2 the step limit. No valid diagram keeps rule 0, which is cause
+0. Where the 1,024th node read also breaks the word rule, cause 1 wins,
+because the node is malformed whatever path led to it. The lane decides
+the cause from the node alone (``compare_break``), and the walker table,
+which applies the step limit, takes the lane's rule as it stands.
+
+The change is visible to software, so the IDCODE version moves from 4'h1
+to 4'h2 (IEEE Std 1149.1, device identification register). Leaf verdicts,
+timing, ports and every other register are unchanged.
+
+14.2 Patches
+------------
+
+The release 1.0 RTL, tests and scripts stay as they are, so that ``make
+signoff`` rebuilds the release 1.0 layouts. The change is a set of patches
+in ``eco/`` against release 1.0, listed below. ``make eco-tree`` applies
+them to a copy of the tree in ``build/eco/tree``, which is resynthesized
+for both levels and from which the own checks of the ECO run.
+
+=============================== =============================================
+Patch                           Content
+=============================== =============================================
+``01_rule_cause.patch``         cause codes in the package, the cause in each
+                                lane's ``step_rule[11:10]``, cause 0 named
+                                in the walker table
+``02_idcode_version.patch``     ``IDCODE_VERSION`` 4'h2 in the TAP and engine
+``03_model_bench.patch``        reference model and testbenches of release
+                                1.1
+=============================== =============================================
+
+14.3 Partition ECO
+------------------
+
+On an inner node each lane's ``step_rule[11:10]`` was 0, and on a leaf it
+holds the leaf's rule bits. The released input cone of each bit is
+therefore kept and ORed with the cause, which adds three cells a lane and
+twelve in all. The registers keep only QN, so the inverted outputs of
+``compare_leaf`` and ``compare_break`` are used.
+
+=================== ============ ============================================
+Cell (each lane)    Type         Function
+=================== ============ ============================================
+``_break``          INVx1        ``compare_break``
+``_cause_1``        AO21x1       bit 10 = released cone OR (inner AND break)
+``_cause_2``        AO21x1       bit 11 = released cone OR (inner AND NOT
+                                 break)
+=================== ============ ============================================
+
+14.4 Engine ECO
+---------------
+
+The engine reads the ECO partition through its new abstract and timing
+views and places the partitions, pins and clock tree as released. In
+Capture-DR with IDCODE selected, bit 28 of the identification register
+must now load 0 and bit 29 must load 1, and both keep their released cones
+otherwise. The capture is decoded from the TAP's state register
+(Capture-DR, 4'b0011) and instruction register (IDCODE, 4'b0010). Those
+registers stand about 235 um down the spine from bits 28 and 29, so the
+decode (a NOR3, an AND5 and a NAND2) is placed beside them, and only its
+output runs up the spine. That wire is kept to M2 to M5, off the M6 and M7
+of the ``core_clk`` trunk, because on M7 beside the trunk it raised the
+flat insertion delay by 4.9 ps. Beside bits 28 and 29 an inverter, an AND2
+and an OR2 make the change: six cells in all.
+
+14.5 Placement and Routing
+--------------------------
+
+The release layouts hold no spare cells, so the ECO adds new cells on
+every layer with the placement kept. The ECO stage of each level finds the
+registers by name, adds the cells and connects them, and places each new
+cell at the nearest run of fill and decap that is wide enough in the rows
+around its load. Only the fill under the new cells is removed, no logic
+cell moves, and the gaps are filled again. Nets that lost a pin lose their
+wire, and nets that gained one keep it and get a branch.
+
+The router moves wires that are in its way. Left free at the top level, it
+rerouted 1,289 nets along the spine for the six new cells. During the ECO
+route every other routed net is therefore held as special wiring of its own
+shapes, which the router never moves, and gets its wire back unchanged
+afterwards. The whole layout is then checked again for routing violations,
+antennas and open wiring. The release's final stages extract the layouts,
+time every corner and write the netlists, GDS and views.
+
+14.6 Sign-off of the ECO
+------------------------
+
+Each level has a configuration of its own for the ECO
+(``signoff/pfe_partition_eco.toml``, ``signoff/pfe_engine_eco.toml``),
+which includes the level's locked limits. Its synthesized netlist is the
+resynthesized patched RTL, so that equivalence proves the ECO netlist
+against the change, and its ``[frozen]`` table starts from the release 1.0
+DEF. The items kept are listed below, with the reason for each item left
+out.
+
+=============== ========================= ===================================
+Item            Partition                 Engine
+=============== ========================= ===================================
+ports           kept                      kept
+netlist         left out: gates added     kept outside the TAP's new cells
+logic           left out: the change is   left out: the change is functional
+                functional
+placement       kept                      kept
+clock_tree      kept                      kept
+pins            kept                      kept
+pin_order       kept                      kept
+outline         kept                      kept
+base_layers     left out: no spare cells, left out: no spare cells, new
+                new cells on fill sites   cells on fill sites
+layers          left out: new wires on    left out: new wires on every layer
+                every layer
+=============== ========================= ===================================
+
+The change's own targets are derived from the change, as below. A net
+counts as rerouted when it is new or gains or loses a pin.
+
+=============== ========== ======= ==========================================
+Figure          Partition  Engine  Derivation
+=============== ========== ======= ==========================================
+cells_added     12         6       sections 14.3 and 14.4
+cells_removed   0          0       fill aside, no cell is removed
+cells_moved     0          0       no placed cell moves
+cells_resized   0          0       no cell is resized
+nets_rerouted   28         16      partition: 3 new nets, 2 former register
+                                   inputs and 2 register outputs with a new
+                                   load, a lane; engine: 6 new, 2 former
+                                   inputs and 8 state and instruction outputs
+=============== ========== ======= ==========================================
+
+The added cells are combinational, so the scan chains and the committed
+chain order stay as released. ``make eco-signoff`` builds the release 1.0
+layouts from a clean checkout, applies the patches, runs the ECO stages,
+runs the sign-off command on both ECO configurations and the own checks on
+the ECO netlists: floorplan and scan targets, SLVT share, chain flush,
+four-state reset, flat timing with insertion and skew, the reference model,
+the faulty-macro test and March C- through the TAP on the ECO engine
+netlist. The stuck-cell location is not run again, because it depends on
+the chains alone.
+
+15 References
+==============
 
 1. IEEE Standard for Test Access Port and Boundary-Scan Architecture,
    IEEE Std 1149.1.
