@@ -54,8 +54,8 @@ $(eval $(call eco_synth,pfe_engine,$(EE),pfe_partition))
 EP_ENV := LEVEL=pfe_partition FLOW_DIR=$(P_FLOW) BUILD_DIR=$(EP) SDC_FILE=$(P_SDC) THREADS=$(THREADS)
 
 $(EP)/5_route.md5: $(P)/6_final.odb $(EP)/1_synth.v FORCE
-	$(call stamp,$@,$(P)/6_final.odb $(P_SDCS) $(P_SETUP) flow/lib/corners.tcl \
-	  flow/eco/eco_cells.tcl flow/eco/partition.tcl,)
+	$(call stamp,$@,$(P)/6_final.odb $(P)/reports/6_final_electrical.txt $(P_SDCS) $(P_SETUP) \
+	  flow/lib/corners.tcl flow/eco/eco_cells.tcl flow/eco/partition.tcl,)
 
 $(EP)/5_route.odb: $(EP)/5_route.md5
 	$(call run_stage,$(EP)/logs/5_eco.log, \
@@ -105,8 +105,8 @@ EE_ENV := LEVEL=pfe_engine FLOW_DIR=$(E_FLOW) BUILD_DIR=$(EE) SDC_FILE=$(E_SDC) 
 EE_PART_LIBS := $(EP)/pfe_partition_slow.lib $(EP)/pfe_partition_fast.lib $(EP)/pfe_partition_typical.lib
 
 $(EE)/5_3_eco.md5: $(E)/6_final.odb $(EE)/1_synth.v $(EP)/pfe_partition.lef $(EE_PART_LIBS) FORCE
-	$(call stamp,$@,$(E)/6_final.odb $(EP)/pfe_partition.lef $(EE_PART_LIBS) $(E_SDCS) $(E_SCRIPTS) \
-	  flow/eco/eco_cells.tcl flow/eco/engine.tcl,)
+	$(call stamp,$@,$(E)/6_final.odb $(E)/reports/6_final_electrical.txt $(EP)/pfe_partition.lef \
+	  $(EE_PART_LIBS) $(E_SDCS) $(E_SCRIPTS) flow/eco/eco_cells.tcl flow/eco/engine.tcl,)
 
 $(EE)/5_3_eco.odb: $(EE)/5_3_eco.md5
 	$(call run_stage,$(EE)/logs/5_3_eco.log, \
@@ -154,7 +154,8 @@ ECO_CHECK_VARS := THREADS=$(THREADS) FLOORPLAN_STAGE=6_final \
   VT_PARTITION=$(ECO_DIR)/pfe_partition/6_final.v VT_ENGINE=$(ECO_DIR)/pfe_engine/6_final.v \
   FLAT_TOP=$(ECO_DIR)/pfe_engine/6_final FLAT_PARTITION=$(ECO_DIR)/pfe_partition/6_final
 
-ECO_CHECKS := check-vt scan-sim-partition scan-sim-engine check-flat-timing model-test mbist-fault mbist-gate
+ECO_CHECKS := check-vt scan-sim-partition scan-sim-engine check-flat-timing model-test mbist-fault mbist-gate \
+              cause-mutants
 
 # The four-state reset check runs on the resynthesized netlists, as at
 # release 1.0, and on the routed ECO netlists with scan_out as a data
@@ -184,6 +185,11 @@ eco-checks: eco-layouts
 	    || { echo "FAIL  $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------- mutants of the change
+.PHONY: eco-mutants
+eco-mutants: $(ECO_TREE)/patched
+	$(MAKE) -C $(ECO_TREE) --no-print-directory cause-mutants THREADS=$(THREADS)
 
 # ---------------------------------------------------------------- sign-off of the ECO
 # Release 1.0's layouts, the patched tree, the ECO stages, the sign-off

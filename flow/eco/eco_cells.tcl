@@ -77,9 +77,10 @@ proc eco_reconnect {inst pin net} {
 
 # ---------------------------------------------------------------- placement
 # The routed layout has no spare cells and its rows are full of fill and
-# decap. A new cell goes to the nearest run of fill and decap wide enough
-# for it, in the rows around its load. Only the fill under it is removed,
-# no logic cell moves, and the gap left over is filled again afterwards.
+# decap. A new cell goes to the nearest run of abutting fill and decap wide
+# enough for it, in the rows around its load. Only the fill under it is
+# removed, no logic cell moves, and the gap left over is filled again
+# afterwards.
 set eco_fill_pattern {^(FILLER|DECAP)}
 set eco_row_reach    20
 
@@ -130,10 +131,22 @@ proc eco_row_cells {index} {
 }
 
 proc eco_place {inst near} {
-  set block [ord::get_db_block]
   set near_box [$near getBBox]
-  set target_x [$near_box xMin]
-  set target_y [$near_box yMin]
+  eco_place_at $inst [$near_box xMin] [$near_box yMin] [$near getName]
+}
+
+# a share of the way from one placed cell to another, for a repeater
+proc eco_place_along {inst first second share} {
+  set first_box  [$first getBBox]
+  set second_box [$second getBBox]
+  eco_place_at $inst \
+    [expr {round([$first_box xMin] + $share * ([$second_box xMin] - [$first_box xMin]))}] \
+    [expr {round([$first_box yMin] + $share * ([$second_box yMin] - [$first_box yMin]))}] \
+    "[format %.2f $share] of the way from [$first getName] to [$second getName]"
+}
+
+proc eco_place_at {inst target_x target_y near} {
+  set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
 
   # rows by distance from the load
@@ -154,29 +167,46 @@ proc eco_place {inst near} {
     set site_width [[$row getSite] getWidth]
     set row_box [$row getBBox]
     set edge [$row_box xMin]
-    set free_start $edge
     set row_end [$row_box xMax]
-    foreach cell [concat [eco_row_cells $index] [list [list $row_end $row_end {}]]] {
+
+    # runs of abutting fill and decap; empty sites may lie under a blockage
+    set runs {}
+    set run_start -1
+    set run_end -1
+    foreach cell [eco_row_cells $index] {
       lassign $cell x_low x_high cell_inst
-      if {$cell_inst ne {} && ([regexp $::eco_fill_pattern [[$cell_inst getMaster] getName]]
-                               || $x_high <= $edge || $x_low >= $row_end)} {
+      if {$x_high <= $edge || $x_low >= $row_end} {
         continue
       }
+      set is_fill [regexp $::eco_fill_pattern [[$cell_inst getMaster] getName]]
+      if {$is_fill && $x_low == $run_end} {
+        set run_end $x_high
+        continue
+      }
+      if {$run_start >= 0} {
+        lappend runs [list $run_start $run_end]
+      }
+      set run_start [expr {$is_fill ? $x_low : -1}]
+      set run_end   [expr {$is_fill ? $x_high : -1}]
+    }
+    if {$run_start >= 0} {
+      lappend runs [list $run_start $run_end]
+    }
 
-      # free stretch from free_start to x_low, fill included
-      set low [expr {min(max($target_x, $free_start), $x_low - $width)}]
+    foreach run $runs {
+      lassign $run low_edge high_edge
+      set low [expr {min(max($target_x, $low_edge), $high_edge - $width)}]
       set low [expr {$edge + (($low - $edge + $site_width - 1) / $site_width) * $site_width}]
-      if {$low >= $free_start && $low + $width <= $x_low} {
+      if {$low >= $low_edge && $low + $width <= $high_edge} {
         set distance [expr {$row_distance + abs($low - $target_x)}]
         if {$best eq {} || $distance < [lindex $best 0]} {
           set best [list $distance $index $row $low]
         }
       }
-      set free_start [expr {max($free_start, $x_high)}]
     }
   }
   if {$best eq {}} {
-    error "eco: no room for [$inst getName] near [$near getName]"
+    error "eco: no room for [$inst getName] near $near"
   }
 
   # fill under the new cell goes
@@ -195,7 +225,48 @@ proc eco_place {inst near} {
   $inst setPlacementStatus PLACED
   eco_row_add $inst
   puts [format "eco: %s placed at %.3f %.3f, %.3f um from %s" [$inst getName] \
-    [$block dbuToMicrons $x] [$block dbuToMicrons $y] [$block dbuToMicrons $distance] [$near getName]]
+    [$block dbuToMicrons $x] [$block dbuToMicrons $y] [$block dbuToMicrons $distance] $near]
+}
+
+# ---------------------------------------------------------------- marginal slews
+# The release's own final report lists the pins over their slew limit in
+# the flow's extraction, which reads about 7% more capacitance than
+# sign-off's. Sign-off passed them at their limit, and a new wire that
+# couples a fraction of a femtofarad onto such a net takes it over. The
+# driver of each listed pin therefore takes its SLVT twin, of the same
+# footprint and pins, which needs no new wire.
+set eco_resized {}
+
+proc eco_strengthen_marginal_drivers {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (\w+)} $line -> section]} {
+      continue
+    }
+    if {$section ne "slew" || ![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set net [eco_pin_net [$block findInst $name] $pin]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+      if {![string match *_L $master] || $twin eq "NULL"} {
+        error "eco: no SLVT twin for [$driver getName] ($master)"
+      }
+      $driver swapMaster $twin
+      lappend ::eco_resized [$driver getName]
+      puts "eco: [$driver getName] from $master to [$twin getName], driving $name/$pin"
+    }
+  }
+  puts "eco: [llength $::eco_resized] drivers of marginal slews resized"
 }
 
 # ---------------------------------------------------------------- route

@@ -28,7 +28,10 @@ eco_index_rows
 # is decoded from the state (Capture-DR, 4'b0011) and the instruction
 # (IDCODE, 4'b0010), whose registers keep only QN. Those registers stand
 # about 235 um down the spine from bits 28 and 29, so the decode is placed
-# beside them and only its output runs up the spine.
+# beside them and only its output runs up the spine. The wire of about
+# 300 um gave its far end a slew of 1.4 ns from the NAND2 and 1.0 ns from a
+# buffer, and 0.45 ns with one repeater halfway, so a buffer drives it and
+# three repeaters cut it into quarters.
 set state       [lmap bit {0 1 2 3} {eco_register u_tap.state\[$bit\]}]
 set instruction [lmap bit {0 1 2 3} {eco_register u_tap.instruction\[$bit\]}]
 set state_n       [lmap inst $state {eco_pin_net $inst QN}]
@@ -42,9 +45,13 @@ set zeros      [eco_cell eco_idcode_zeros AND5x1_ASAP7_75t_L \
                  [dict create A [lindex $state_n 2] B [lindex $state_n 3] C [lindex $instruction_n 0] \
                               D [lindex $instruction_n 2] E [lindex $instruction_n 3]]]
 set no_capture [eco_cell eco_idcode_no_capture NAND2x1_ASAP7_75t_L [dict create A $ones B $zeros]]
-set capture    [eco_cell eco_idcode_capture INVx1_ASAP7_75t_L [dict create A $no_capture]]
+set spine_wire [eco_cell eco_idcode_driver BUFx6f_ASAP7_75t_L [dict create A $no_capture]]
+foreach quarter {1 2 3} {
+  set spine_wire [eco_cell eco_idcode_repeater_$quarter BUFx6f_ASAP7_75t_L [dict create A $spine_wire]]
+}
+set capture    [eco_cell eco_idcode_capture INVx1_ASAP7_75t_L [dict create A $spine_wire]]
 set bit_28     [eco_cell eco_idcode_bit_28 AND2x2_ASAP7_75t_L \
-                 [dict create A [eco_pin_net $version_28 D] B $no_capture]]
+                 [dict create A [eco_pin_net $version_28 D] B $spine_wire]]
 set bit_29     [eco_cell eco_idcode_bit_29 OR2x2_ASAP7_75t_L \
                  [dict create A [eco_pin_net $version_29 D] B $capture]]
 eco_reconnect $version_28 D $bit_28
@@ -54,19 +61,27 @@ eco_reconnect $version_29 D $bit_29
 eco_place [$block findInst eco_idcode_ones]       [lindex $state 1]
 eco_place [$block findInst eco_idcode_zeros]      [lindex $state 2]
 eco_place [$block findInst eco_idcode_no_capture] [lindex $state 1]
+eco_place [$block findInst eco_idcode_driver]     [lindex $state 1]
 eco_place [$block findInst eco_idcode_capture]    $version_29
 eco_place [$block findInst eco_idcode_bit_28]     $version_28
 eco_place [$block findInst eco_idcode_bit_29]     $version_29
+foreach quarter {1 2 3} {
+  eco_place_along [$block findInst eco_idcode_repeater_$quarter] [$block findInst eco_idcode_driver] \
+    $version_28 [expr {$quarter / 4.0}]
+}
 filler_placement -prefix ECO_FILL_ $fill_cells
 global_connect
 check_placement -verbose
 puts "eco: [llength $eco_cells] cells added, [llength $eco_fill_removed] fill and decap cells removed under them"
 
+# ---------------------------------------------------------------- marginal slews
+eco_strengthen_marginal_drivers [file join [file dirname $::env(ECO_START)] reports 6_final_electrical.txt]
+
 # ---------------------------------------------------------------- route
 # The decode's output runs up the spine beside the core_clk trunk, which
-# is on M6 and M7. Kept to M2 to M5, it adds no coupling to the trunk and
-# so no insertion delay.
-set_net_routing -layers M2-M5 [get_nets eco_idcode_no_capture_out]
+# is on M6 and M7. Kept to M4 and M5, it adds no coupling to the trunk and
+# so no insertion delay, and it keeps off the resistive M2 and M3.
+set_net_routing -layers M4-M5 [get_nets {eco_idcode_driver_out eco_idcode_repeater_*_out}]
 eco_route 5_3_eco
 
 # ---------------------------------------------------------------- results

@@ -61,6 +61,9 @@ global_connect
 check_placement -verbose
 puts "eco: [llength $eco_cells] cells added, [llength $eco_fill_removed] fill and decap cells removed under them"
 
+# ---------------------------------------------------------------- marginal slews
+eco_strengthen_marginal_drivers [file join [file dirname $::env(ECO_START)] reports 6_final_electrical.txt]
+
 # ---------------------------------------------------------------- route
 eco_route 5_eco
 
