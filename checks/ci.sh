@@ -68,6 +68,7 @@ step signoff_partition_eco_function \
   signoff_run signoff/pfe_partition_eco.toml build/signoff/ci_partition_eco --only lock,design,bench -j "$JOBS"
 step signoff_engine_eco_function \
   signoff_run signoff/pfe_engine_eco.toml build/signoff/ci_engine_eco --only lock,design,bench -j "$JOBS"
+step eco_mutants make eco-mutants THREADS=4
 
 # ---------------------------------------------------------------- tally
 if [ "$failed" -gt 0 ]; then

@@ -304,3 +304,31 @@ mbist-gate: $(CELL_MODELS)
 	  fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------- error-cause mutants
+# Hand-written mutants of the error cause and the IDCODE version of release
+# 1.1, each a patch of one RTL file of the patched tree (make eco-mutants
+# runs it there). Every mutant must fail a run of the engine bench that the
+# unmutated RTL passes. The last step feeds the script a patch that
+# only rewords a comment, which it must report as a survivor.
+ECO_MUTANTS       := $(BENCH_DIR)/eco_mutants
+ECO_MUTANT_RUNS   ?= long_walks fields config tap_reset
+ECO_MUTANT_CASES  ?= $(wildcard tests/cases/eco_mutants/*.patch)
+ECO_MUTANT_BAD    := tests/cases/eco_mutants_bad/comment_only.patch
+ECO_MUTANT_BENCH  := sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv \
+                     sim/cells/ICGx2_ASAP7_75t_L.sv model/pfe_model_pkg.sv tb/pfe_stimulus_pkg.sv \
+                     tb/pfe_stream_check.sv tb/pfe_engine_tb.sv
+ECO_MUTANT_RUN     = SIM_RUN="$(SIM) $(SIM_OPTS)" SIM_TOP="$(SIM_TOP)" tests/eco_mutants.sh \
+                     -rtl "$(RTL_FILES)" -bench "$(ECO_MUTANT_BENCH)" -runs "$(ECO_MUTANT_RUNS)"
+
+.PHONY: cause-mutants
+
+cause-mutants:
+	rm -rf $(ECO_MUTANTS) && mkdir -p $(ECO_MUTANTS)
+	$(ECO_MUTANT_RUN) -out $(ECO_MUTANTS)/cases $(ECO_MUTANT_CASES) | tee $(ECO_MUTANTS)/result.txt
+	@$(ECO_MUTANT_RUN) -out $(ECO_MUTANTS)/selftest $(ECO_MUTANT_BAD) > $(ECO_MUTANTS)/selftest.txt; run=$$?; \
+	if [ $$run -eq 1 ] && grep -q '^FAIL  mutant comment_only survived' $(ECO_MUTANTS)/selftest.txt; then \
+	  echo "PASS  bad input comment_only reported as a survivor"; \
+	else \
+	  cat $(ECO_MUTANTS)/selftest.txt; echo "FAIL  bad input comment_only not reported (exit $$run)"; exit 1; \
+	fi
