@@ -121,8 +121,11 @@ macro                                           595 ps
 Earliest flop or macro (``u_partition_5``)      488.2 ps             R03, flat timing
 Skew, engine-wide                               96.6 ps, limit       R03, flat timing
                                                 100 ps
-Insertion at the 1,096 port registers           570.1 to 584.8 ps    R03, flat timing
-``core_clk`` latency                            525.1 ps             R03, sign-off
+Insertion at the 1,096 port registers of the     570.1 to 584.8 ps    R03, flat timing
+header, reset and verdict ports
+``core_clk`` mean latency, top's own registers  525.1 ps             R03, sign-off
+``core_clk`` budget reference                   517.5 ps             R03, hand-off SDC
+(``u_spine.bc_data[346]``)
 Clock skew                                      69.4 ps              R03, sign-off
 Port registers, largest distance from the       33.9 ps              R03, sign-off
 latency
@@ -140,6 +143,16 @@ run R03 the latest sink lies 10.2 ps below it. The budgets of section 4 assume
 neighbours built to that target. A neighbour whose registers are clocked
 later than the engine's port registers loses the difference on the paths
 that it launches and gains it on those that it captures.
+
+The flat timing and the sign-off clock check also count the registers of
+the scan ports as port registers, 1,127 in all in the ``func``, ``capture``
+and ``mbist`` modes and 2,322 in ``shift``. Besides the 1,096 above, these
+are the 15 chain-head flops on ``scan_in[1]`` to ``scan_in[15]`` (the head
+of chain 0 is an intake register) and the 16 tail lockup latches on
+``scan_out``. They lie between 512 and 539 ps at SS and are not held to the
+window, because the chip's scan controller uses these ports only in shift,
+at 100 MHz with 5 ns budgets. The flat timing fails on any other register
+of the engine clock on a port path.
 
 4 Port Budgets
 ==============
@@ -176,11 +189,26 @@ constraints give ``scan_in`` and ``scan_out`` half a ``core_clk`` period
 (555.5 ps) in place of 5 ns. ``tdo`` and ``scan_out`` change after the
 falling edge of their clock, and their budgets count from that edge.
 
-The reference arrival is taken at one register. The flat timing of run R03
-counts from ``u_intake.skid_data[199]``, the port register nearest the
-port registers' mean arrival of 542.7 ps at SS (the middle of the early and
-late edge). The engine's stand-alone constraints count from the register
-nearest the mean over the top's own registers (section 11).
+Each ``core_clk`` budget counts from the clock arrival at one reference
+register, ``u_spine.bc_data[346]$_DFF_P_``. On the layouts of run R03 this
+arrival is 517.5 ps at SS, 391.0 ps at TT and 318.3 ps at FF (the middle of
+the early and late edge). The register is the flop nearest the mean arrival
+over the top's own registers at every corner. That mean is the sign-off
+latency of section 3, 525.1 ps at SS. No flop lies nearer to it than
+7.6 ps, because the port registers are clocked about 50 ps later than the
+rest of the top and leave a gap around the mean. Sign-off timed the port
+paths from this register, and the stand-alone constraints name it with
+``-reference_pin``. Chip timing must therefore count the budgets from this
+register, 517.5 ps at SS, and not from the mean latency.
+
+The engine's port registers are clocked about 33 ps later than the
+reference register at SS. A neighbour whose registers are clocked like the
+engine's port registers therefore has about 33 ps less than the budget on
+the paths that it launches into the engine, and about 33 ps more on the
+paths that it captures. The flat timing of run R03 counts from the port
+register nearest the port registers' mean, ``u_intake.skid_data[199]``
+(542.7 ps at SS), and its port slacks are not those of the stand-alone
+constraints.
 
 ``core_rst_n`` feeds only the first register of the reset pipeline, placed
 at the west edge beside the pin, and ``hdr_tready`` is the output of a
@@ -238,7 +266,7 @@ update. The instructions are listed below.
 =============== ========= ====================================================
 Instruction     Code      Data register
 =============== ========= ====================================================
-IDCODE          4'b0010   32 bits, 32'h1504_6001 by default
+IDCODE          4'b0010   32 bits, 32'h2504_6001 by default
 MBIST           4'b1000   66 bits: run (bit 0), done (bit 1), fail[63:0]
                           (bits 65:2), with fail[8p + m] for macro m of
                           partition p
@@ -251,12 +279,13 @@ defaults.
 =========== ====================== ========= ===========================
 Bits        Field                  Default   Parameter
 =========== ====================== ========= ===========================
-31:28       version                4'h1      ``IDCODE_VERSION``
+31:28       version                4'h2      ``IDCODE_VERSION``
 27:12       part number            16'h5046  ``IDCODE_PART``
 11:1        manufacturer identity  11'h000   ``IDCODE_MANUFACTURER``
 0           fixed                  1
 =========== ====================== ========= ===========================
 
+The version is 4'h2 from release 1.1 and 4'h1 in release 1.0 (section 12).
 Chip integration sets ``IDCODE_MANUFACTURER`` to the chip maker's
 identity code before the engine is built for the chip. The default 11'h000
 is a placeholder and not a manufacturer's code.
@@ -506,8 +535,8 @@ reference register, written as ``-reference_pin``, which is the register
 nearest the mean arrival over the level's own registers. The header of each
 SDC names that register and its arrival at SS, TT and FF. On the layout of
 run R03 the engine's ``core_clk`` reference is ``u_spine.bc_data[346]$_DFF_P_``
-at 517.5 ps at SS, its ``tck`` reference ``u_tap.dr_shift[65]$_DFFE_PP_`` at
-186.6 ps, and the partition's reference
+at 517.5 ps at SS, 7.6 ps below the mean of 525.1 ps, its ``tck`` reference
+``u_tap.dr_shift[65]$_DFFE_PP_`` at 186.6 ps, and the partition's reference
 ``u_walker_table.pointer[12][7]$_DFFE_PP_`` at 146.6 ps.
 
 The scan chain order file gives one line per cell from ``scan_in[i]`` to
