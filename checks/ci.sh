@@ -3,16 +3,16 @@
 # ci.sh : continuous-integration steps and their tally
 # ============================================================================
 # Every step runs even when an earlier one failed, so that one landing shows
-# all misses. The last line gives the tally, and the exit code is 1 on any
-# failed step.
+# all misses. The steps run in three lanes side by side, each lane in order:
+# the partition's function checks, the engine's, and the flow. The last line
+# gives the tally, and the exit code is 1 on any failed step.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
 JOBS="${CI_JOBS:-8}"
-passed=0
-failed=0
-failures=()
+LANE_JOBS="${CI_LANE_JOBS:-5}"
 
 step() {
   local name=$1
@@ -20,13 +20,12 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s)"
-    tail -25 "$log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s)"
+      tail -25 "$log" | sed 's/^/      /'
+    } > "build/ci/$name.result"
   fi
 }
 
@@ -38,39 +37,66 @@ signoff_run() {
   signoff run "$config" --out "$out" "$@"
 }
 
-# ---------------------------------------------------------------- macro views
-step macro_views make macro-views
+# ---------------------------------------------------------------- lanes
+# The patched tree of release 1.1 and the macro views come first, because
+# the lanes read them.
+partition_lane() {
+  step signoff_partition_function \
+    signoff_run signoff/pfe_partition.toml build/signoff/ci_partition --only lock,design,bench,coverage,mutants -j "$LANE_JOBS"
+  step signoff_partition_eco_function \
+    signoff_run signoff/pfe_partition_eco.toml build/signoff/ci_partition_eco --only lock,design,bench -j "$LANE_JOBS"
+}
 
-# ---------------------------------------------------------------- function
-step signoff_partition_function \
-  signoff_run signoff/pfe_partition.toml build/signoff/ci_partition --only lock,design,bench,coverage,mutants -j "$JOBS"
-step signoff_engine_function \
-  signoff_run signoff/pfe_engine.toml build/signoff/ci_engine --only lock,design,bench,coverage,mutants -j "$JOBS"
+engine_lane() {
+  step signoff_engine_function \
+    signoff_run signoff/pfe_engine.toml build/signoff/ci_engine --only lock,design,bench,coverage,mutants -j "$LANE_JOBS"
+  step signoff_engine_eco_function \
+    signoff_run signoff/pfe_engine_eco.toml build/signoff/ci_engine_eco --only lock,design,bench -j "$LANE_JOBS"
+}
 
-# ---------------------------------------------------------------- flow
-step partition_flow       make ci-flow THREADS="$JOBS"
-step partition_views      make partition-views THREADS=4
-step engine_synthesis     make engine-synth THREADS="$JOBS"
-step floorplan_partition  make check-floorplan-partition
-step floorplan_selftest   make check-floorplan-selftest
+flow_lane() {
+  step partition_flow       make ci-flow THREADS="$JOBS"
+  step partition_views      make partition-views THREADS=4
+  step engine_synthesis     make engine-synth THREADS="$JOBS"
+  step floorplan_partition  make check-floorplan-partition
+  step floorplan_selftest   make check-floorplan-selftest
+  step signoff_partition_early \
+    signoff_run signoff/pfe_partition.toml build/signoff/ci_partition_early --early build/pfe_partition/3_1_place_gp.def -j "$JOBS"
+  step signoff_engine_early \
+    signoff_run signoff/pfe_engine.toml build/signoff/ci_engine_early --early build/pfe_engine/1_synth.v -j "$JOBS"
+  step eco_mutants          make eco-mutants THREADS=4
+}
 
-# ---------------------------------------------------------------- constraints
-step signoff_partition_early \
-  signoff_run signoff/pfe_partition.toml build/signoff/ci_partition_early --early build/pfe_partition/3_1_place_gp.def -j "$JOBS"
-step signoff_engine_early \
-  signoff_run signoff/pfe_engine.toml build/signoff/ci_engine_early --early build/pfe_engine/1_synth.v -j "$JOBS"
+STEPS=(eco_tree signoff_partition_function signoff_partition_eco_function signoff_engine_function
+       signoff_engine_eco_function macro_views partition_flow partition_views engine_synthesis
+       floorplan_partition floorplan_selftest signoff_partition_early signoff_engine_early eco_mutants)
 
-# ---------------------------------------------------------------- release 1.1 ECO
-# The patched copy of the tree, and the ECO configurations' function checks
-# on it. The ECO layouts need the release layouts and run outside CI.
 step eco_tree make eco-tree
-step signoff_partition_eco_function \
-  signoff_run signoff/pfe_partition_eco.toml build/signoff/ci_partition_eco --only lock,design,bench -j "$JOBS"
-step signoff_engine_eco_function \
-  signoff_run signoff/pfe_engine_eco.toml build/signoff/ci_engine_eco --only lock,design,bench -j "$JOBS"
-step eco_mutants make eco-mutants THREADS=4
+step macro_views make macro-views
+partition_lane &
+engine_lane &
+flow_lane &
+wait
 
 # ---------------------------------------------------------------- tally
+passed=0
+failed=0
+failures=()
+for name in "${STEPS[@]}"; do
+  if [ ! -f "build/ci/$name.result" ]; then
+    echo "FAIL  $name (no result)"
+    failed=$((failed + 1))
+    failures+=("$name")
+    continue
+  fi
+  cat "build/ci/$name.result"
+  if grep -q '^PASS' "build/ci/$name.result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
