@@ -291,9 +291,28 @@ H_CELL_LIBS = $(foreach vt,$(VT_LIST), \
 H_ENV_pfe_partition  = $(P_ENV)
 H_ENV_pfe_engine     = $(E_ENV)
 H_VIEWS_pfe_engine   = $(E_PART_LIBS)
-H_SCAN_pfe_engine    = $(H)/pfe_partition/pfe_partition.v build/pfe_partition/scan_chains.txt
+H_SCAN_pfe_engine    = $(H)/pfe_partition/pfe_partition.v $(H_BUILD_pfe_partition)/scan_chains.txt
 H_SCAN_ARGS_pfe_engine = --partition-netlist $(H)/pfe_partition/pfe_partition.v \
-                         --partition-chains build/pfe_partition/scan_chains.txt
+                         --partition-chains $(H_BUILD_pfe_partition)/scan_chains.txt
+
+# Each level's routed build and the name of its sign-off run and record.
+# make eco-handoff sets HANDOFF_RELEASE=1.1 for the ECO layouts.
+H_BUILD_pfe_partition := build/pfe_partition
+H_BUILD_pfe_engine    := build/pfe_engine
+H_NAME_pfe_partition  := pfe_partition
+H_NAME_pfe_engine     := pfe_engine
+
+ifeq ($(HANDOFF_RELEASE),1.1)
+H                     := $(ECO)/handoff
+HW                    := $(ECO)/handoff_work
+H_BUILD_pfe_partition := $(EP)
+H_BUILD_pfe_engine    := $(EE)
+H_ENV_pfe_partition    = $(EP_ENV)
+H_ENV_pfe_engine       = $(EE_ENV)
+H_VIEWS_pfe_engine     = $(EE_PART_LIBS)
+H_NAME_pfe_partition  := pfe_partition_eco
+H_NAME_pfe_engine     := pfe_engine_eco
+endif
 
 H_FILES := $(foreach level,$(H_LEVELS),$(addprefix $(H)/$(level)/$(level), \
              .gds .lef .v _pg.v _scan_order.txt $(foreach suffix,$(H_SUFFIXES),_$(suffix).lib _$(suffix).spef) \
@@ -307,35 +326,35 @@ endef
 
 # handoff_level LEVEL
 define handoff_level
-$(H)/$1/$1.gds: FORCE $(if $(wildcard build/$1/6_final.gds),,build/$1/6_final.gds)
-	@test build/$1/6_final.gds -nt build/$1/6_final.def || \
-	  { echo "handoff: build/$1/6_final.gds is older than its routed DEF"; exit 1; }
-	$(call copy_view,build/$1/6_final.gds,$(H)/$1/$1.gds)
+$(H)/$1/$1.gds: FORCE $(if $(wildcard $(H_BUILD_$1)/6_final.gds),,$(H_BUILD_$1)/6_final.gds)
+	@test $(H_BUILD_$1)/6_final.gds -nt $(H_BUILD_$1)/6_final.def || \
+	  { echo "handoff: $(H_BUILD_$1)/6_final.gds is older than its routed DEF"; exit 1; }
+	$(call copy_view,$(H_BUILD_$1)/6_final.gds,$(H)/$1/$1.gds)
 
-$(H)/$1/$1.v: build/$1/6_final.v FORCE
-	$(call copy_view,build/$1/6_final.v,$(H)/$1/$1.v)
+$(H)/$1/$1.v: $(H_BUILD_$1)/6_final.v FORCE
+	$(call copy_view,$(H_BUILD_$1)/6_final.v,$(H)/$1/$1.v)
 
-$(H)/$1/$1.lef: build/$1/$1_slow.lib FORCE
-	$(call copy_view,build/$1/$1.lef,$(H)/$1/$1.lef)
+$(H)/$1/$1.lef: $(H_BUILD_$1)/$1_slow.lib FORCE
+	$(call copy_view,$(H_BUILD_$1)/$1.lef,$(H)/$1/$1.lef)
 
-$(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).lib): $(H)/$1/$1_%.lib: build/$1/$1_%.lib FORCE
-	$(call copy_view,build/$1/$1_$$*.lib,$(H)/$1/$1_$$*.lib)
+$(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).lib): $(H)/$1/$1_%.lib: $(H_BUILD_$1)/$1_%.lib FORCE
+	$(call copy_view,$(H_BUILD_$1)/$1_$$*.lib,$(H)/$1/$1_$$*.lib)
 
 # netlist with supply pins, from the routed database
-$(H)/$1/$1_pg.v: build/$1/6_final.odb flow/handoff/netlist.tcl
+$(H)/$1/$1_pg.v: $(H_BUILD_$1)/6_final.odb flow/handoff/netlist.tcl
 	@mkdir -p $(HW)/$1
 	$(call run_stage,$(HW)/$1/netlist.log, \
 	  $(H_ENV_$1) HANDOFF_DIR=$(H)/$1 $(PNR) flow/handoff/netlist.tcl)
 
 # parasitics, one file a corner, from the routed DEF
-$(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).spef) &: build/$1/6_final.def flow/handoff/parasitics.tcl
+$(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).spef) &: $(H_BUILD_$1)/6_final.def flow/handoff/parasitics.tcl
 	@mkdir -p $(HW)/$1
 	$(call run_stage,$(HW)/$1/parasitics.log, \
 	  $(H_ENV_$1) HANDOFF_DIR=$(H)/$1 \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/parasitics.tcl)
 
 # each mode's constraints as read on the routed database, then stand-alone
-$(HW)/$1/$1_%.raw.sdc: build/$1/6_final.odb $(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).spef) \
+$(HW)/$1/$1_%.raw.sdc: $(H_BUILD_$1)/6_final.odb $(foreach suffix,$(H_SUFFIXES),$(H)/$1/$1_$(suffix).spef) \
                        constraints/$1/%.sdc constraints/$1/common.sdc flow/handoff/sdc.tcl $(H_VIEWS_$1)
 	@mkdir -p $(HW)/$1
 	$(call run_stage,$(HW)/$1/sdc_$$*.log, \
@@ -346,9 +365,9 @@ $(H)/$1/$1_%.sdc: $(HW)/$1/$1_%.raw.sdc flow/handoff/finish_sdc.py
 	python3 flow/handoff/finish_sdc.py $$< $(HW)/$1/$1_$$*.refs $$@ $1 $$* constraints/$1/$$*.sdc
 
 # scan chain order, each link checked on the hand-off netlist
-$(H)/$1/$1_scan_order.txt: $(H)/$1/$1.v build/$1/6_final.odb flow/handoff/scan_order.py $(H_SCAN_$1)
+$(H)/$1/$1_scan_order.txt: $(H)/$1/$1.v $(H_BUILD_$1)/6_final.odb flow/handoff/scan_order.py $(H_SCAN_$1)
 	python3 flow/handoff/scan_order.py --level $1 --netlist $(H)/$1/$1.v \
-	  --chains build/$1/scan_chains.txt $(H_SCAN_ARGS_$1) \
+	  --chains $(H_BUILD_$1)/scan_chains.txt $(H_SCAN_ARGS_$1) \
 	  --liberty $(H_CELL_LIBS) $(MACRO_LIBS) --out $$@
 endef
 
@@ -366,7 +385,7 @@ handoff: $(H_FILES)
 	@find $(H) -type f ! -name manifest.txt $(foreach file,$(H_FILES),! -path $(file)) \
 	  -print -delete | sed 's/^/handoff: removed /'
 	python3 flow/handoff/manifest.py $(H) $(H)/manifest.txt \
-	  $(foreach level,$(H_LEVELS),build/signoff/$(level)/report.json)
+	  $(foreach level,$(H_LEVELS),$(level):$(H_BUILD_$(level)):build/signoff/$(H_NAME_$(level))/report.json)
 
 # ---------------------------------------------------------------- hand-off check
 # The hand-off views read by a fresh timer, one session a level, mode and
@@ -397,7 +416,7 @@ handoff-check:
 	$(call handoff_timing,$(HC),$(H),$(H_LEVELS),$(H_MODES))
 	@python3 flow/handoff/compare.py --dir $(HC) --runs runs/signoff.csv \
 	  --tolerance $(HANDOFF_TOLERANCE_PS) --levels $(H_LEVELS) --modes $(H_MODES) \
-	  --summary $(HC)/summary.txt
+	  --names $(foreach level,$(H_LEVELS),$(level)=$(H_NAME_$(level))) --summary $(HC)/summary.txt
 
 # ---------------------------------------------------------------- bad input
 # The engine's func constraints without the tck clock must fail the timing

@@ -133,6 +133,19 @@ $(EE)/6_final.gds: $(EE)/6_gds.md5
 $(EE)/scan_chains.txt: $(E)/scan_chains.txt
 	cp $< $@
 
+# the engine's LEF and timing views, one session a corner
+$(EE)/pfe_engine_slow.lib: $(EE)/6_final.odb $(E_FLOW)/abstract.tcl
+	$(call run_stage,$(EE)/logs/views_slow.log, \
+	  $(EE_ENV) TIMING_VIEWS=1 VIEW_CORNER=SS $(PNR) $(E_FLOW)/abstract.tcl)
+
+$(EE)/pfe_engine_typical.lib: $(EE)/6_final.odb $(E_FLOW)/abstract.tcl
+	$(call run_stage,$(EE)/logs/views_typical.log, \
+	  $(EE_ENV) TIMING_VIEWS=1 VIEW_CORNER=TT $(PNR) $(E_FLOW)/abstract.tcl)
+
+$(EE)/pfe_engine_fast.lib: $(EE)/6_final.odb $(E_FLOW)/abstract.tcl
+	$(call run_stage,$(EE)/logs/views_fast.log, \
+	  $(EE_ENV) TIMING_VIEWS=1 VIEW_CORNER=FF $(PNR) $(E_FLOW)/abstract.tcl)
+
 .PHONY: eco-engine eco-layouts
 eco-engine: $(EE)/6_final.odb $(EE)/6_final.gds $(EE)/scan_chains.txt
 eco-layouts: eco-partition eco-engine macro-views
@@ -203,3 +216,13 @@ eco-signoff: eco-layouts
 	$(SIGNOFF) run signoff/pfe_engine_eco.toml --out build/signoff/pfe_engine_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- hand-off of release 1.1
+# The hand-off rules of the Makefile, on the ECO layouts and their sign-off
+# runs, into build/eco/handoff.
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: eco-layouts
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.1

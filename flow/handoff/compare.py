@@ -16,8 +16,10 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--names", nargs="*", default=[])
     parser.add_argument("--summary")
     arguments = parser.parse_args()
+    names = dict(entry.split("=", 1) for entry in arguments.names)
 
     signoff = {}
     with open(arguments.runs) as file:
@@ -67,11 +69,12 @@ def main():
                                             ("hold at FF", "FF", 1, "hold_slack_ns")):
             values = [results[(level, mode, corner)][column] for mode in arguments.modes
                       if (level, mode, corner) in results]
-            if len(values) != len(arguments.modes) or (level, key) not in signoff:
+            record = names.get(level, level)
+            if len(values) != len(arguments.modes) or (record, key) not in signoff:
                 verdict(False, f"{level} {figure}: missing modes or sign-off figure")
                 continue
             worst = min(values)
-            reference = signoff[(level, key)]
+            reference = signoff[(record, key)]
             difference = worst - reference
             table.append(f"{level:<14} {figure:<12} {worst:9.3f} {reference:9.3f} {difference:+10.3f}")
             verdict(abs(difference) <= arguments.tolerance,

@@ -35,16 +35,17 @@ def main():
     ]
     lines += [f"        {path}" for path in changed]
 
-    # a level's GDS against the one its last sign-off run judged
-    for report_path in signoff_reports:
-        level = os.path.basename(os.path.dirname(report_path))
+    # a level's GDS against the one its last sign-off run judged; each
+    # argument is LEVEL:BUILD_FOLDER:REPORT
+    for entry in signoff_reports:
+        level, build, report_path = entry.split(":")
         gds = os.path.join(folder, level, f"{level}.gds")
         if not os.path.exists(report_path):
             lines.append(f"signoff {level}: no sign-off report")
             continue
         with open(report_path) as file:
             report = json.load(file)
-        judged = report.get("inputs", {}).get(f"build/{level}/6_final.gds")
+        judged = report.get("inputs", {}).get(f"{build}/6_final.gds")
         same = os.path.exists(gds) and judged == sha256(gds)
         lines.append(f"signoff {level}: verdict {report.get('verdict')}, "
                      f"GDS {'equal to' if same else 'differs from'} the one judged")
