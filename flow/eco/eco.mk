@@ -99,7 +99,9 @@ eco-partition: $(EP)/6_final.odb $(EP)/6_final.gds $(EP)/scan_chains.txt $(EP)/p
 
 # ---------------------------------------------------------------- engine ECO
 # The engine reads the ECO partition through its abstract and timing views,
-# and its own placement, pins and clock tree stay as released.
+# and its own placement, pins and clock tree stay as released. The release
+# layouts come first and in order, as in make signoff, because the engine's
+# release stages read the partition's views through their stamps only.
 EE_ENV := LEVEL=pfe_engine FLOW_DIR=$(E_FLOW) BUILD_DIR=$(EE) SDC_FILE=$(E_SDC) THREADS=$(THREADS) \
           PARTITION_LEF=$(EP)/pfe_partition.lef PARTITION_LIB=$(EP)/pfe_partition_slow.lib
 EE_PART_LIBS := $(EP)/pfe_partition_slow.lib $(EP)/pfe_partition_fast.lib $(EP)/pfe_partition_typical.lib
@@ -148,7 +150,7 @@ $(EE)/pfe_engine_fast.lib: $(EE)/6_final.odb $(E_FLOW)/abstract.tcl
 
 .PHONY: eco-engine eco-layouts
 eco-engine: $(EE)/6_final.odb $(EE)/6_final.gds $(EE)/scan_chains.txt
-eco-layouts: eco-partition eco-engine macro-views
+eco-layouts: partition-final engine-final eco-partition eco-engine macro-views
 
 # ---------------------------------------------------------------- own checks on the ECO netlists
 # The checks run in the patched tree, so that the benches are those of
