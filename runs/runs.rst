@@ -49,4 +49,15 @@ D01      f8a0814    both           diagnosis    --       --      --     --      
 R04      0d78fe4    both           release      +152.7   0       +8.9   0        0     2,243    r04_release.rst
 D02      60b5c54    pfe_partition  diagnosis    --       --      --     --       --    --       d02_distinguishing_loads.rst
 R05      60b5c54    both           release      +152.7   0       +8.9   0        0     2,243    r05_release.rst
+X01      3d46399    pfe_partition  ECO          +152.9   0       +8.9   0        0     --       x01_eco_development.rst
+X01      a6beea3    pfe_engine     ECO          --       --      --     0        --    --       x01_eco_development.rst
+C01      ce57883    both           CI 26.6 min  --       --      --     --       --    --       --
+C02      0905b56    both           CI 14.9 min  --       --      --     --       --    --       --
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
+
+Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an
+empty HOME, on an otherwise idle machine, with the release 1.1 steps in.
+All 14 steps passed in both. C01 ran the steps one after another and took
+26.6 minutes, and C02, with the steps in three lanes side by side, took
+14.9 minutes. The longest lane is the engine's function checks (750 s)
+followed by its ECO bench (145 s).
