@@ -871,10 +871,20 @@ otherwise. The capture is decoded from the TAP's state register
 (Capture-DR, 4'b0011) and instruction register (IDCODE, 4'b0010). Those
 registers stand about 235 um down the spine from bits 28 and 29, so the
 decode (a NOR3, an AND5 and a NAND2) is placed beside them, and only its
-output runs up the spine. That wire is kept to M2 to M5, off the M6 and M7
-of the ``core_clk`` trunk, because on M7 beside the trunk it raised the
-flat insertion delay by 4.9 ps. Beside bits 28 and 29 an inverter, an AND2
-and an OR2 make the change: six cells in all.
+output runs up the spine. A buffer drives that wire, and three repeaters
+cut its 300 um into quarters, because the narrow wires of the spine are
+resistive and a single driver left a far-end slew of 1.0 ns against the
+0.32 ns limit. The wire is kept to M4 and M5, off the M6 and M7 of the
+``core_clk`` trunk, because on M7 beside the trunk it raised the flat
+insertion delay by 4.9 ps. Beside bits 28 and 29 an inverter, an AND2 and
+an OR2 make the change: ten cells in all.
+
+The release's own final report of the engine lists one pin over its slew
+limit in the flow's extraction (``rebuffer5787/A``), which sign-off passed
+at exactly its limit of 0.32 ns. The new wire passes its net and added
+0.1 ps. The ECO stage reads that report and gives the driver of each pin
+listed there the SLVT cell of the same footprint, which needs no new
+wiring: ``rebuffer868`` in the engine and no cell in the partition.
 
 14.5 Placement and Routing
 --------------------------
@@ -888,7 +898,7 @@ cell moves, and the gaps are filled again. Nets that lost a pin lose their
 wire, and nets that gained one keep it and get a branch.
 
 The router moves wires that are in its way. Left free at the top level, it
-rerouted 1,289 nets along the spine for the six new cells. During the ECO
+rerouted 1,289 nets along the spine for five new cells. During the ECO
 route every other routed net is therefore held as special wiring of its own
 shapes, which the router never moves, and gets its wire back unchanged
 afterwards. The whole layout is then checked again for routing violations,
@@ -910,7 +920,8 @@ out.
 Item            Partition                 Engine
 =============== ========================= ===================================
 ports           kept                      kept
-netlist         left out: gates added     kept outside the TAP's new cells
+netlist         left out: gates added     kept outside the TAP's new cells,
+                                          bits 28 and 29 and ``rebuffer868``
 logic           left out: the change is   left out: the change is functional
                 functional
 placement       kept                      kept
@@ -930,13 +941,14 @@ counts as rerouted when it is new or gains or loses a pin.
 =============== ========== ======= ==========================================
 Figure          Partition  Engine  Derivation
 =============== ========== ======= ==========================================
-cells_added     12         6       sections 14.3 and 14.4
+cells_added     12         10      sections 14.3 and 14.4
 cells_removed   0          0       fill aside, no cell is removed
 cells_moved     0          0       no placed cell moves
-cells_resized   0          0       no cell is resized
-nets_rerouted   28         16      partition: 3 new nets, 2 former register
+cells_resized   0          1       the drivers of the pins over their slew
+                                   limit in the release's own final report
+nets_rerouted   28         20      partition: 3 new nets, 2 former register
                                    inputs and 2 register outputs with a new
-                                   load, a lane; engine: 6 new, 2 former
+                                   load, a lane; engine: 10 new, 2 former
                                    inputs and 8 state and instruction outputs
 =============== ========== ======= ==========================================
 
