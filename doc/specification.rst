@@ -898,7 +898,7 @@ cell moves, and the gaps are filled again. Nets that lost a pin lose their
 wire, and nets that gained one keep it and get a branch.
 
 The router moves wires that are in its way. Left free at the top level, it
-rerouted 1,289 nets along the spine for five new cells. During the ECO
+rerouted about 1,300 nets along the spine for five new cells. During the ECO
 route every other routed net is therefore held as special wiring of its own
 shapes, which the router never moves, and gets its wire back unchanged
 afterwards. The whole layout is then checked again for routing violations,
