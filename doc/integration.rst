@@ -571,7 +571,58 @@ check two bad inputs. The engine's ``func`` constraints without the ``tck``
 clock fail on the missing clock and on 83 unconstrained endpoints, and a
 partition chain file with two flops swapped fails the scan order check.
 
-12 References
+12 Release 1.1
+==============
+
+Release 1.1 adds the error cause to the rule field of the verdict record
+and moves the IDCODE version to 4'h2. Pins, outline, clocks, port budgets,
+power and the stand-alone constraints are unchanged. The change was made
+as an ECO on the release 1.0 layouts (Stirling-PFE Specification, section
+14), and ``make eco-handoff`` writes the views of both levels to
+``build/eco/handoff`` in the form of section 11.
+
+An error verdict 4'hF now carries its cause in rule bits 11:10, as listed
+below (Stirling-PFE Interface Specification, section 4.3). Release 1.0
+gives cause 0 in every error case, so software that reads only bits 9:0
+sees the same node address in both releases.
+
+============================================= ===== ===================
+Case                                          Cause Rule bits 9:0
+============================================= ===== ===================
+no diagram marked valid when the walk starts  0     0
+inner node breaks the word rule               1     node address
+1,024th node read is an inner node that       2     node address
+keeps the word rule
+1,024th node read breaks the word rule        1     node address
+============================================= ===== ===================
+
+The ECO added 12 cells to the partition and 10 to the engine, and gave
+one engine buffer its SLVT cell of the same footprint. No placed cell
+moved. The figures of release 1.1 are listed below against those of
+release 1.0.
+
+================================= ==================== ====================
+Figure                            Release 1.1, R06     Release 1.0, R03
+================================= ==================== ====================
+Setup slack at SS, partition      +152.9 ps            +152.7 ps
+Hold slack at FF, partition       +8.9 ps              +8.9 ps
+Setup slack at SS, engine         +74.0 ps             +74.6 ps
+Hold slack at FF, engine          +11.8 ps             +11.8 ps
+Insertion delay at SS (flat)      584.8 ps             584.8 ps
+Skew, engine-wide (flat)          96.6 ps              96.6 ps
+Port registers (flat)             570.1 to 584.8 ps    570.1 to 584.8 ps
+``core_clk`` mean latency         525.3 ps             525.1 ps
+Static drop, partition and top    0.162%, 1.66%        0.162%, 1.66%
+Power at the workload             184.6 mW, estimate   184.5 mW, estimate
+IDCODE                            32'h2504_6001        32'h1504_6001
+================================= ==================== ====================
+
+The stand-alone constraints of release 1.1 name the same reference
+registers as release 1.0 (``u_spine.bc_data[346]`` at 517.6 ps at SS).
+On the views of run R06 the hand-off check gave the sign-off slacks
+exactly: partition +152.910 and +8.865 ps, engine +74.030 and +11.752 ps.
+
+13 References
 =============
 
 1. IEEE Standard for Test Access Port and Boundary-Scan Architecture,

@@ -53,6 +53,7 @@ X01      3d46399    pfe_partition  ECO          +152.9   0       +8.9   0       
 X01      a6beea3    pfe_engine     ECO          --       --      --     0        --    --       x01_eco_development.rst
 C01      ce57883    both           CI 26.6 min  --       --      --     --       --    --       --
 C02      0905b56    both           CI 14.9 min  --       --      --     --       --    --       --
+R06      fa58a6c    both           release 1.1  +152.9   0       +8.9   0        0     2,244    r06_release_1_1.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
 
 Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an

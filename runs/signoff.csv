@@ -26,6 +26,33 @@ pfe_engine,setup_slack_ns,0.074607
 pfe_engine,synth_cells,7719
 pfe_engine,timed_endpoints,38994
 pfe_engine,wire_length_um,391864
+pfe_engine_eco,bench_capacity_headers,180
+pfe_engine_eco,bench_cycles,6738
+pfe_engine_eco,bench_cyclic_latency_worst_cycles,4623
+pfe_engine_eco,bench_cyclic_rule,2954
+pfe_engine_eco,bench_headers,6508
+pfe_engine_eco,bench_latency_mean_cycles,98
+pfe_engine_eco,bench_latency_worst_cycles,98
+pfe_engine_eco,bench_mbist_cycles,3897
+pfe_engine_eco,bench_mbist_done_ns,2970
+pfe_engine_eco,bench_mbist_run_after_beat_cycles,8
+pfe_engine_eco,bench_overtaken_worst,13
+pfe_engine_eco,bench_packets_per_kilocycle,1000
+pfe_engine_eco,bench_unbalanced_bound_per_kilocycle,571
+pfe_engine_eco,bench_unbalanced_packets_per_kilocycle,572
+pfe_engine_eco,cell_area_um2,2313.92
+pfe_engine_eco,core_area_um2,110813
+pfe_engine_eco,die_area_um2,111543
+pfe_engine_eco,excepted_endpoints,552
+pfe_engine_eco,exceptions,12
+pfe_engine_eco,hold_slack_ns,0.011752
+pfe_engine_eco,max_delays_ns,1.111
+pfe_engine_eco,period_ns,1.111
+pfe_engine_eco,power_mw,184.584
+pfe_engine_eco,setup_slack_ns,0.07403
+pfe_engine_eco,synth_cells,7723
+pfe_engine_eco,timed_endpoints,38994
+pfe_engine_eco,wire_length_um,392314
 pfe_partition,bench_capacity_headers,180
 pfe_partition,bench_cycles,6738
 pfe_partition,bench_cyclic_latency_worst_cycles,4623
@@ -52,3 +79,29 @@ pfe_partition,setup_slack_ns,0.152738
 pfe_partition,synth_cells,10661
 pfe_partition,timed_endpoints,26381
 pfe_partition,wire_length_um,139312
+pfe_partition_eco,bench_capacity_headers,180
+pfe_partition_eco,bench_cycles,6738
+pfe_partition_eco,bench_cyclic_latency_worst_cycles,4623
+pfe_partition_eco,bench_cyclic_rule,2954
+pfe_partition_eco,bench_headers,6508
+pfe_partition_eco,bench_latency_mean_cycles,98
+pfe_partition_eco,bench_latency_worst_cycles,98
+pfe_partition_eco,bench_mbist_cycles,3897
+pfe_partition_eco,bench_mbist_done_ns,2970
+pfe_partition_eco,bench_mbist_run_after_beat_cycles,8
+pfe_partition_eco,bench_overtaken_worst,13
+pfe_partition_eco,bench_packets_per_kilocycle,1000
+pfe_partition_eco,bench_unbalanced_bound_per_kilocycle,571
+pfe_partition_eco,bench_unbalanced_packets_per_kilocycle,572
+pfe_partition_eco,cell_area_um2,2244.04
+pfe_partition_eco,core_area_um2,9810.36
+pfe_partition_eco,die_area_um2,11644.8
+pfe_partition_eco,excepted_endpoints,0
+pfe_partition_eco,exceptions,7
+pfe_partition_eco,hold_slack_ns,0.008865
+pfe_partition_eco,period_ns,1.111
+pfe_partition_eco,power_mw,21.275
+pfe_partition_eco,setup_slack_ns,0.15291
+pfe_partition_eco,synth_cells,10666
+pfe_partition_eco,timed_endpoints,26381
+pfe_partition_eco,wire_length_um,139423
