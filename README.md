@@ -57,7 +57,7 @@ release run of release 1.0 (commit 60b5c54). Nothing is left in
 | Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 | engine 29 and 17, partition 29 and 19 | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | closed |
 | CI duration | near 20 minutes | 14.9 minutes on an idle machine, 14 steps in three lanes (run C02, commit 0905b56) | about 20 minutes | closed |
-| Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,666 and 7,723 after resynthesis; the routed release 1.0 cells plus 12 a partition and 10 at the top (92,906 logic cells in the engine) | 10,661 and 7,719 after synthesis; 92,862 in the engine when routed | estimates corrected |
+| Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,666 and 7,723 after resynthesis; 92,906 over all levels (the sign-off count of the synthesized netlists); the ECO adds 12 cells a partition and 10 at the top to the routed release 1.0 layouts | 10,661 and 7,719 after synthesis; 92,862 over all levels (the same count) | estimates corrected |
 
 The engine's skew is within its target by only 3.4 ps, and hold at FF by
 8.9 ps in the partition. Figures through the SRAM macros rest on their
