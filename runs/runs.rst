@@ -54,6 +54,7 @@ X01      a6beea3    pfe_engine     ECO          --       --      --     0       
 C01      ce57883    both           CI 26.6 min  --       --      --     --       --    --       --
 C02      0905b56    both           CI 14.9 min  --       --      --     --       --    --       --
 R06      fa58a6c    both           release 1.1  +152.9   0       +8.9   0        0     2,244    r06_release_1_1.rst
+C03      2d4e450    both           CI 14.1 min  --       --      --     --       --    --       --
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
 
 Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an
@@ -61,4 +62,6 @@ empty HOME, on an otherwise idle machine, with the release 1.1 steps in.
 All 14 steps passed in both. C01 ran the steps one after another and took
 26.6 minutes, and C02, with the steps in three lanes side by side, took
 14.9 minutes. The longest lane is the engine's function checks (750 s)
-followed by its ECO bench (145 s).
+followed by its ECO bench (145 s). Run C03 repeated C02 on the release
+1.1 commit with the partition's release sign-off beside it, so its time is
+not one of an idle machine.
