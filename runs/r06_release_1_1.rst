@@ -54,6 +54,18 @@ partition's run.
            note: netlist: frozen.except allows 13 changes
    PASS  drc          3 of 3 items passed, 2725 s
 
+The sign-off command with ``--release`` then passed both levels in the
+same clone, each with its figures compared with the record that R06 wrote
+(commit 2d4e450 carries that record). The engine's run took 67 minutes
+beside a CI dry run and the partition's run.
+
+::
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS pfe_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS pfe_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 The figures against release 1.0 are listed below.
 
 ============================ ==================== ====================
@@ -124,9 +136,8 @@ endpoint constrained and gave the sign-off slacks exactly.
 5 Not Run and Open
 ==================
 
-The sign-off command was not run with ``--release`` on the ECO
-configurations, and the whole ``make signoff`` of release 1.0 was not
-repeated (its layouts were). The stuck-cell location was not run on the
+The whole ``make signoff`` of release 1.0 was not repeated (its layouts
+were). The stuck-cell location was not run on the
 ECO netlists, because the ECO keeps the chains and their order. The
 engine-wide skew is within its limit by 3.4 ps and the partition's hold at
 FF by 8.9 ps, as in release 1.0.

@@ -33,8 +33,8 @@ release run of release 1.0 (commit 60b5c54). Nothing is left in
 
 | Target | Specification | Release 1.1, run R06, commit fa58a6c | Release 1.0, run R05, commit 60b5c54 | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and goals among them) | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, goals and levels among them) | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and goals among them); 30 with `--release` (record compared) | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, goals and levels among them); 31 with `--release` (record compared) | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
 | ECO targets, partition | cells added 12, removed 0, moved 0, resized 0, nets rerouted 28 | 12, 0, 0, 0, 28 | -- | closed |
 | ECO targets, top | cells added 10, removed 0, moved 0, resized 1, nets rerouted 20 | 10, 0, 0, 1, 20 | -- | closed |
 | Error cause in the rule field | causes 0, 1 and 2 of the Interface Specification, section 4.3 | every run of the bench checks the 12-bit rule against the model; seven hand-written mutants that swap or drop a cause or keep the old version are killed | rule = node address | closed |
@@ -108,9 +108,11 @@ partition 3ba87256dfc6590511658a1fe48b827f, engine
 `runs/signoff.csv` under `pfe_partition_eco` and `pfe_engine_eco`.
 `make eco-handoff` then wrote the 34 views of release 1.1 with a manifest
 that finds both GDS equal to the ones judged, and `make eco-handoff-check`
-gave the sign-off slacks exactly in a fresh timer. The
-sign-off command was not run with `--release` on the ECO configurations,
-and the stuck-cell location was not rerun (see the table).
+gave the sign-off slacks exactly in a fresh timer. The sign-off command
+with `--release` passed both ECO configurations in the same clone (30 and
+31 checks, each comparing its figures with `runs/signoff.csv`). The whole
+`make signoff` of release 1.0 was not repeated (its layouts were), and the
+stuck-cell location was not rerun (see the table).
 
 ## Release 1.0
 
