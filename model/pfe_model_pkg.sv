@@ -12,6 +12,11 @@ package pfe_model_pkg;
   localparam int BEAT_NODES    = 7;
   localparam bit [3:0] ERROR   = 4'hF;
 
+  // ---------------------------------------------------------------- error causes, rule bits 11:10
+  localparam bit [1:0] CAUSE_NO_DIAGRAM = 2'd0;
+  localparam bit [1:0] CAUSE_WORD_RULE  = 2'd1;
+  localparam bit [1:0] CAUSE_STEP_LIMIT = 2'd2;
+
   typedef bit [63:0]  node_t;
   typedef bit [511:0] beat_t;
   typedef bit [9:0]   address_t;
@@ -22,6 +27,7 @@ package pfe_model_pkg;
     int        steps;
     int        bank_reads [BANKS];
     bit        unknown;
+    bit        at_leaf;
   } walk_result_t;
 
   // ---------------------------------------------------------------- node encoding
@@ -129,6 +135,14 @@ package pfe_model_pkg;
     return {handle, verdict, rule};
   endfunction
 
+  function automatic bit [11:0] error_rule(bit [1:0] cause, address_t address);
+    return {cause, address};
+  endfunction
+
+  function automatic bit [1:0] cause_of(bit [11:0] rule);
+    return rule[11:10];
+  endfunction
+
   // ============================================================================
   // Diagram state as formed by the beats ahead of a packet
   // ============================================================================
@@ -193,9 +207,10 @@ package pfe_model_pkg;
       walk_result_t result;
       address_t     address = 0;
       result.verdict = ERROR;
-      result.rule    = 0;
+      result.rule    = error_rule(CAUSE_NO_DIAGRAM, 0);
       result.steps   = 0;
       result.unknown = 0;
+      result.at_leaf = 0;
       foreach (result.bank_reads[b])
         result.bank_reads[b] = 0;
 
@@ -213,13 +228,19 @@ package pfe_model_pkg;
         result.bank_reads[bank_of(address)]++;
 
         if (is_leaf(node)) begin
+          result.at_leaf = 1;
           result.verdict = verdict_of(node);
           result.rule    = rule_of(node);
           return result;
         end
 
-        if (!word_rule_kept(node) || step == STEP_LIMIT) begin
-          result.rule = 12'(address);
+        // A node that breaks the word rule keeps its own cause, even as the 1,024th read.
+        if (!word_rule_kept(node)) begin
+          result.rule = error_rule(CAUSE_WORD_RULE, address);
+          return result;
+        end
+        if (step == STEP_LIMIT) begin
+          result.rule = error_rule(CAUSE_STEP_LIMIT, address);
           return result;
         end
 

@@ -5,7 +5,7 @@ module pfe_engine
   import pfe_pkg::*;
 #(
   // IDCODE fields, manufacturer identity set at chip integration
-  parameter logic [3:0]  IDCODE_VERSION      = 4'h1,
+  parameter logic [3:0]  IDCODE_VERSION      = 4'h3,
   parameter logic [15:0] IDCODE_PART         = 16'h5046,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 )

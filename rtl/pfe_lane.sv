@@ -150,7 +150,13 @@ module pfe_lane
     end
   end
 
-  // The error rule is also used by the walker table for the step limit.
+  // The error rule is also used by the walker table for the step limit, so
+  // an inner node that keeps the word rule carries the step-limit cause. A
+  // node that breaks the word rule keeps its own cause at the 1,024th read.
+  logic [1:0] error_cause;
+
+  assign error_cause = compare_break ? CAUSE_WORD_RULE : CAUSE_STEP_LIMIT;
+
   always_ff @(posedge core_clk) begin
     step_walker <= compare_walker;
     step_finish <= compare_leaf | compare_break;
@@ -160,7 +166,7 @@ module pfe_lane
       step_rule    <= compare_operand[11:0];
     end else begin
       step_verdict <= VERDICT_ERROR;
-      step_rule    <= RULE_W'({compare_row, BANK});
+      step_rule    <= {error_cause, compare_row, BANK};
     end
   end
 

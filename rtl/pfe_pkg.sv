@@ -22,6 +22,11 @@ package pfe_pkg;
   // ---------------------------------------------------------------- verdicts
   localparam logic [3:0] VERDICT_ERROR = 4'hF;
 
+  // ---------------------------------------------------------------- error causes, rule bits 11:10
+  localparam logic [1:0] CAUSE_NO_DIAGRAM = 2'd0;
+  localparam logic [1:0] CAUSE_WORD_RULE  = 2'd1;
+  localparam logic [1:0] CAUSE_STEP_LIMIT = 2'd2;
+
   // ---------------------------------------------------------------- node fields
   localparam int NODE_LEAF      = 63;
   localparam int NODE_MATCH_HI  = 62;

@@ -4,7 +4,7 @@
 module pfe_tap
   import pfe_pkg::*;
 #(
-  parameter logic [3:0]  IDCODE_VERSION      = 4'h1,
+  parameter logic [3:0]  IDCODE_VERSION      = 4'h3,
   parameter logic [15:0] IDCODE_PART         = 16'h5046,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 )
@@ -27,7 +27,19 @@ module pfe_tap
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
   localparam logic [3:0]  IR_IDCODE    = 4'b0010;
   localparam logic [3:0]  IR_MBIST     = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
+  // The version field comes from the metal-programmable revision cells, so
+  // that a metal-only change can move it.
+  logic [3:0]  idcode_version;
+  logic [31:0] idcode_value;
+
+  pfe_revision #(
+    .WIDTH (4),
+    .VALUE (IDCODE_VERSION)
+  ) u_revision (
+    .revision (idcode_version)
+  );
+
+  assign idcode_value = {idcode_version, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
   localparam int          MBIST_DR_W   = PARTITIONS * MACROS + 2;
 
   typedef enum logic [3:0] {
@@ -132,7 +144,7 @@ module pfe_tap
       if (select_mbist) begin
         dr_shift <= {mbist_fail, done_sync, mbist_run};
       end else if (select_idcode) begin
-        dr_shift[31:0] <= IDCODE_VALUE;
+        dr_shift[31:0] <= idcode_value;
       end else begin
         dr_shift[0] <= 1'b0;
       end

@@ -164,7 +164,7 @@ module pfe_walker_table
         steps[w]   <= '0;
         handle[w]  <= load_handle;
         verdict[w] <= VERDICT_ERROR;
-        rule[w]    <= '0;
+        rule[w]    <= {CAUSE_NO_DIAGRAM, PTR_W'(0)};
       end else if (stepped[w]) begin
         if (finish[w]) begin
           verdict[w] <= result_verdict[w];

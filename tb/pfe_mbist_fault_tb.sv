@@ -48,7 +48,7 @@ module pfe_mbist_fault_tb;
   // ---------------------------------------------------------------- clocks
   localparam realtime     TCK_PERIOD   = 20.0;
   localparam logic [63:0] ARM_MARKER   = 64'h5AFE_0000_0000_0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_6001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3504_6001;
 
   realtime period_ns = 1.111;
   int      errors = 0;

@@ -10,7 +10,7 @@ module pfe_model_tb;
   task automatic expect_walk(pfe_model model, beat_t header, bit [3:0] verdict, bit [11:0] rule, string name);
     walk_result_t result = model.walk(header);
     if (result.unknown || result.verdict !== verdict || result.rule !== rule) begin
-      $display("BENCH FAIL %s: verdict %h rule %0d unknown %0d, expected %h rule %0d",
+      $display("BENCH FAIL %s: verdict %h rule %h unknown %0d, expected %h rule %h",
                name, result.verdict, result.rule, result.unknown, verdict, rule);
       errors++;
     end
@@ -35,7 +35,7 @@ module pfe_model_tb;
     header = '0;
 
     // ---------------------------------------------------------------- no diagram
-    expect_walk(model, header, ERROR, 0, "no diagram");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_NO_DIAGRAM, 0), "no diagram");
 
     // ---------------------------------------------------------------- single leaf
     image[0] = leaf(4'h3, 12'd77);
@@ -87,11 +87,25 @@ module pfe_model_tb;
     // ---------------------------------------------------------------- word rule
     image[0] = inner_prefix(1, 2, 30, 3, 3'd0, 32'h0);
     load(model, image);
-    expect_walk(model, header, ERROR, 0, "word rule at root");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_WORD_RULE, 0), "word rule at root");
     image[0] = pass_through(5);
     image[5] = inner_masked(1, 2, 7, 2, 16'hFFFF, 16'h0);
     load(model, image);
-    expect_walk(model, header, ERROR, 5, "word rule at node 5");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_WORD_RULE, 5), "word rule at node 5");
+
+    // last byte of the word kept, one past it broken
+    for (int width = 1; width <= 4; width++) begin
+      bit [5:0] offset = 6'(40 + 8 - width);
+      image[5] = (width <= 2) ? inner_masked(1, 2, offset, width, 16'h0000, 16'h0)
+                              : inner_prefix(1, 2, offset, width, 3'd0, 32'h0);
+      load(model, image);
+      expect_walk(model, header, 4'h1, 1, $sformatf("width %0d ends at byte 7", width));
+      if (width == 1)
+        continue;
+      image[5][42:37] = offset + 6'd1;
+      load(model, image);
+      expect_walk(model, header, ERROR, error_rule(CAUSE_WORD_RULE, 5), $sformatf("width %0d ends past byte 7", width));
+    end
 
     // ---------------------------------------------------------------- leaf with the error verdict
     image[5] = leaf(4'hF, 12'd4000);
@@ -106,7 +120,7 @@ module pfe_model_tb;
     image[11] = pass_through(1);
     load(model, image);
     // reads 0 then 1, 6, 11 repeating, so read 1024 is index 1023 of that cycle
-    expect_walk(model, header, ERROR, 11, "cycle to the step limit");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_STEP_LIMIT, 11), "cycle to the step limit");
     result = model.walk(header);
     if (result.steps != STEP_LIMIT) begin
       $display("BENCH FAIL step count %0d", result.steps);
@@ -122,7 +136,15 @@ module pfe_model_tb;
     expect_walk(model, header, 4'h6, 1023, "leaf at read 1024");
     image[1023] = pass_through(0);
     load(model, image);
-    expect_walk(model, header, ERROR, 1023, "inner at read 1024");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_STEP_LIMIT, 1023), "inner at read 1024");
+    image[1023] = inner_prefix(0, 0, 6'd7, 4, 3'd0, 32'h0);
+    load(model, image);
+    expect_walk(model, header, ERROR, error_rule(CAUSE_WORD_RULE, 1023), "word rule at read 1024");
+    result = model.walk(header);
+    if (result.steps != STEP_LIMIT || result.at_leaf) begin
+      $display("BENCH FAIL word rule at read 1024: step count %0d, leaf %0d", result.steps, result.at_leaf);
+      errors++;
+    end
 
     // ---------------------------------------------------------------- beats
     model.power_up();
@@ -141,17 +163,17 @@ module pfe_model_tb;
 
     beat = config_beat(0, 0, 1'b0, chunk);
     model.apply_config(beat);
-    expect_walk(model, header, ERROR, 0, "count 0 clears valid");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_NO_DIAGRAM, 0), "count 0 clears valid");
     model.engine_reset();
     beat[24] = 1;
     model.apply_config(beat);
     expect_walk(model, header, 4'h1, 11, "reset keeps nodes");
 
     model.memory_test();
-    expect_walk(model, header, ERROR, 0, "memory test clears valid");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_NO_DIAGRAM, 0), "memory test clears valid");
     beat = config_beat(0, 0, 1'b1, chunk);
     model.apply_config(beat);
-    expect_walk(model, header, ERROR, 0, "zero diagram loops at node 0");
+    expect_walk(model, header, ERROR, error_rule(CAUSE_STEP_LIMIT, 0), "zero diagram loops at node 0");
 
     // ---------------------------------------------------------------- bank rule
     model.power_up();
