@@ -46,6 +46,15 @@ foreach folder [env_list SYNTH_SDC_DIRS] {
 }
 read_sdc {*}$sdc_options $::env(SYNTH_SDC)
 
+# ---------------------------------------------------------------- kept cells
+# The revision field's tie cells stay as written, the unread ones too, and
+# their nets get no buffer, so that a metal-only change can move each bit
+# by wiring its net to the other cell of its pair.
+set revision_cells [get_cells -hierarchical -quiet *u_revision*]
+if {[llength $revision_cells] > 0} {
+  set_dont_touch $revision_cells
+}
+
 # ---------------------------------------------------------------- build
 set stages [env_list SYNTH_STAGES]
 if {$stages ne {}} {
