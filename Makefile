@@ -216,9 +216,6 @@ ci-flow: partition-checks partition-equiv
 # ---------------------------------------------------------------- top level
 -include flow/pfe_engine/engine.mk
 
-# ---------------------------------------------------------------- release 1.1 ECO
-include flow/eco/eco.mk
-
 # ---------------------------------------------------------------- sign-off of every level
 # Every level from a clean build to GDS, the sign-off command on each, the
 # partition first because the top's levels check reads its run, then the
@@ -296,23 +293,11 @@ H_SCAN_ARGS_pfe_engine = --partition-netlist $(H)/pfe_partition/pfe_partition.v 
                          --partition-chains $(H_BUILD_pfe_partition)/scan_chains.txt
 
 # Each level's routed build and the name of its sign-off run and record.
-# make eco-handoff sets HANDOFF_RELEASE=1.1 for the ECO layouts.
 H_BUILD_pfe_partition := build/pfe_partition
 H_BUILD_pfe_engine    := build/pfe_engine
 H_NAME_pfe_partition  := pfe_partition
 H_NAME_pfe_engine     := pfe_engine
 
-ifeq ($(HANDOFF_RELEASE),1.1)
-H                     := $(ECO)/handoff
-HW                    := $(ECO)/handoff_work
-H_BUILD_pfe_partition := $(EP)
-H_BUILD_pfe_engine    := $(EE)
-H_ENV_pfe_partition    = $(EP_ENV)
-H_ENV_pfe_engine       = $(EE_ENV)
-H_VIEWS_pfe_engine     = $(EE_PART_LIBS)
-H_NAME_pfe_partition  := pfe_partition_eco
-H_NAME_pfe_engine     := pfe_engine_eco
-endif
 
 H_FILES := $(foreach level,$(H_LEVELS),$(addprefix $(H)/$(level)/$(level), \
              .gds .lef .v _pg.v _scan_order.txt $(foreach suffix,$(H_SUFFIXES),_$(suffix).lib _$(suffix).spef) \

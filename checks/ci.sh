@@ -38,20 +38,16 @@ signoff_run() {
 }
 
 # ---------------------------------------------------------------- lanes
-# The patched tree of release 1.1 and the macro views come first, because
-# the lanes read them.
+# The macro views come first, because the lanes read them.
 partition_lane() {
   step signoff_partition_function \
     signoff_run signoff/pfe_partition.toml build/signoff/ci_partition --only lock,design,bench,coverage,mutants -j "$LANE_JOBS"
-  step signoff_partition_eco_function \
-    signoff_run signoff/pfe_partition_eco.toml build/signoff/ci_partition_eco --only lock,design,bench -j "$LANE_JOBS"
+  step cause_mutants make cause-mutants THREADS=4
 }
 
 engine_lane() {
   step signoff_engine_function \
     signoff_run signoff/pfe_engine.toml build/signoff/ci_engine --only lock,design,bench,coverage,mutants -j "$LANE_JOBS"
-  step signoff_engine_eco_function \
-    signoff_run signoff/pfe_engine_eco.toml build/signoff/ci_engine_eco --only lock,design,bench -j "$LANE_JOBS"
 }
 
 flow_lane() {
@@ -64,14 +60,12 @@ flow_lane() {
     signoff_run signoff/pfe_partition.toml build/signoff/ci_partition_early --early build/pfe_partition/3_1_place_gp.def -j "$JOBS"
   step signoff_engine_early \
     signoff_run signoff/pfe_engine.toml build/signoff/ci_engine_early --early build/pfe_engine/1_synth.v -j "$JOBS"
-  step eco_mutants          make eco-mutants THREADS=4
 }
 
-STEPS=(eco_tree signoff_partition_function signoff_partition_eco_function signoff_engine_function
-       signoff_engine_eco_function macro_views partition_flow partition_views engine_synthesis
-       floorplan_partition floorplan_selftest signoff_partition_early signoff_engine_early eco_mutants)
+STEPS=(macro_views signoff_partition_function signoff_engine_function cause_mutants partition_flow
+       partition_views engine_synthesis floorplan_partition floorplan_selftest signoff_partition_early
+       signoff_engine_early)
 
-step eco_tree make eco-tree
 step macro_views make macro-views
 partition_lane &
 engine_lane &

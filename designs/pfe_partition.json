@@ -33,6 +33,7 @@
     "files": [
       "rtl/pfe_sync.sv",
       "rtl/pfe_sync_areset.sv",
+      "rtl/pfe_revision.sv",
       "rtl/pfe_tap.sv",
       "rtl/pfe_test_ctrl.sv",
       "rtl/pfe_partition_arbiter.sv",

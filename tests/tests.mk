@@ -237,7 +237,8 @@ xcheck-selftest: $(CELL_MODELS)
 BENCH_DIR   := build/bench_sim
 RTL_FILES    = rtl/pfe_pkg.sv $(filter-out rtl/pfe_pkg.sv,$(wildcard rtl/*.sv))
 FAULT_FILES  = $(RTL_FILES) tests/cases/fakeram_256x64_stuck.sv sim/macros/fakeregfile_128x64.sv \
-               sim/cells/ICGx2_ASAP7_75t_L.sv model/pfe_model_pkg.sv tb/pfe_mbist_fault_tb.sv
+               $(SCAN_SIM)/cells/asap7_cells.v sim/cells/ICGx2_ASAP7_75t_L.sv model/pfe_model_pkg.sv \
+               tb/pfe_mbist_fault_tb.sv
 
 .PHONY: model-test mbist-fault
 
@@ -249,7 +250,7 @@ model-test:
 	  || { tail -5 $(BENCH_DIR)/model.log; false; }
 	@echo "model-test: BENCH PASS"
 
-mbist-fault:
+mbist-fault: $(SCAN_SIM)/cells/asap7_cells.v
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(FAULT_FILES) > $(BENCH_DIR)/fault.f
 	for mode in early late; do \
@@ -306,29 +307,30 @@ mbist-gate: $(CELL_MODELS)
 	exit $$status
 
 # ---------------------------------------------------------------- error-cause mutants
-# Hand-written mutants of the error cause and the IDCODE version of release
-# 1.1, each a patch of one RTL file of the patched tree (make eco-mutants
-# runs it there). Every mutant must fail a run of the engine bench that the
-# unmutated RTL passes. The last step feeds the script a patch that
-# only rewords a comment, which it must report as a survivor.
-ECO_MUTANTS       := $(BENCH_DIR)/eco_mutants
-ECO_MUTANT_RUNS   ?= long_walks fields config tap_reset
-ECO_MUTANT_CASES  ?= $(wildcard tests/cases/eco_mutants/*.patch)
-ECO_MUTANT_BAD    := tests/cases/eco_mutants_bad/comment_only.patch
-ECO_MUTANT_BENCH  := sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv \
-                     sim/cells/ICGx2_ASAP7_75t_L.sv model/pfe_model_pkg.sv tb/pfe_stimulus_pkg.sv \
-                     tb/pfe_stream_check.sv tb/pfe_engine_tb.sv
-ECO_MUTANT_RUN     = SIM_RUN="$(SIM) $(SIM_OPTS)" SIM_TOP="$(SIM_TOP)" tests/eco_mutants.sh \
-                     -rtl "$(RTL_FILES)" -bench "$(ECO_MUTANT_BENCH)" -runs "$(ECO_MUTANT_RUNS)"
+# Hand-written mutants of the error cause and of the IDCODE version, each a
+# patch of one RTL file, applied with -p1 to a copy of the RTL. Every mutant
+# must fail a run of the engine bench that the unmutated RTL passes. The
+# last step feeds the script a patch that only rewords a comment, which it
+# must report as a survivor. The cell models from Liberty give the tie
+# cells of the revision field.
+CAUSE_MUTANTS       := $(BENCH_DIR)/cause_mutants
+CAUSE_MUTANT_RUNS   ?= long_walks fields config tap_reset
+CAUSE_MUTANT_CASES  ?= $(wildcard tests/cases/cause_mutants/*.patch)
+CAUSE_MUTANT_BAD    := tests/cases/cause_mutants_bad/comment_only.patch
+CAUSE_MUTANT_BENCH  := $(SCAN_SIM)/cells/asap7_cells.v sim/cells/ICGx2_ASAP7_75t_L.sv \
+                       sim/macros/fakeram_256x64.sv sim/macros/fakeregfile_128x64.sv model/pfe_model_pkg.sv \
+                       tb/pfe_stimulus_pkg.sv tb/pfe_stream_check.sv tb/pfe_engine_tb.sv
+CAUSE_MUTANT_RUN     = SIM_RUN="$(SIM) $(SIM_OPTS)" SIM_TOP="$(SIM_TOP)" tests/cause_mutants.sh \
+                       -rtl "$(RTL_FILES)" -bench "$(CAUSE_MUTANT_BENCH)" -runs "$(CAUSE_MUTANT_RUNS)"
 
 .PHONY: cause-mutants
 
-cause-mutants:
-	rm -rf $(ECO_MUTANTS) && mkdir -p $(ECO_MUTANTS)
-	$(ECO_MUTANT_RUN) -out $(ECO_MUTANTS)/cases $(ECO_MUTANT_CASES) | tee $(ECO_MUTANTS)/result.txt
-	@$(ECO_MUTANT_RUN) -out $(ECO_MUTANTS)/selftest $(ECO_MUTANT_BAD) > $(ECO_MUTANTS)/selftest.txt; run=$$?; \
-	if [ $$run -eq 1 ] && grep -q '^FAIL  mutant comment_only survived' $(ECO_MUTANTS)/selftest.txt; then \
+cause-mutants: $(SCAN_SIM)/cells/asap7_cells.v
+	rm -rf $(CAUSE_MUTANTS) && mkdir -p $(CAUSE_MUTANTS)
+	$(CAUSE_MUTANT_RUN) -out $(CAUSE_MUTANTS)/cases $(CAUSE_MUTANT_CASES) | tee $(CAUSE_MUTANTS)/result.txt
+	@$(CAUSE_MUTANT_RUN) -out $(CAUSE_MUTANTS)/selftest $(CAUSE_MUTANT_BAD) > $(CAUSE_MUTANTS)/selftest.txt; run=$$?; \
+	if [ $$run -eq 1 ] && grep -q '^FAIL  mutant comment_only survived' $(CAUSE_MUTANTS)/selftest.txt; then \
 	  echo "PASS  bad input comment_only reported as a survivor"; \
 	else \
-	  cat $(ECO_MUTANTS)/selftest.txt; echo "FAIL  bad input comment_only not reported (exit $$run)"; exit 1; \
+	  cat $(CAUSE_MUTANTS)/selftest.txt; echo "FAIL  bad input comment_only not reported (exit $$run)"; exit 1; \
 	fi

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eco_mutants.sh : hand-written RTL mutants against the engine bench
+# cause_mutants.sh : hand-written RTL mutants against the engine bench
 # ============================================================================
 #
-# eco_mutants.sh -out DIR -rtl "RTL..." -bench "BENCH..." -runs "TEST..." PATCH...
+# cause_mutants.sh -out DIR -rtl "RTL..." -bench "BENCH..." -runs "TEST..." PATCH...
 #
 # SIM_RUN holds the simulator command with its options and SIM_TOP the
-# option that names the top module. Each PATCH is a unified diff of one RTL
-# file, applied with -p1 to a fresh copy of the RTL.
+# option that names the top module. Each PATCH is a hand-written mutant of
+# the error cause or of the IDCODE version, a unified diff of one RTL file,
+# applied with -p1 to a fresh copy of the RTL.
 set -uo pipefail
 
 out=""
@@ -20,17 +21,17 @@ while [ $# -gt 0 ]; do
     -rtl)   rtl=$2; shift 2 ;;
     -bench) bench=$2; shift 2 ;;
     -runs)  runs=$2; shift 2 ;;
-    -*)     echo "FAIL  eco_mutants: unknown option $1"; exit 1 ;;
+    -*)     echo "FAIL  cause_mutants: unknown option $1"; exit 1 ;;
     *)      break ;;
   esac
 done
 patches=("$@")
 if [ -z "$out" ] || [ -z "$rtl" ] || [ -z "$bench" ] || [ -z "$runs" ] || [ -z "${SIM_RUN:-}" ] || [ -z "${SIM_TOP:-}" ]; then
-  echo "FAIL  eco_mutants: -out, -rtl, -bench, -runs, SIM_RUN and SIM_TOP are required"
+  echo "FAIL  cause_mutants: -out, -rtl, -bench, -runs, SIM_RUN and SIM_TOP are required"
   exit 1
 fi
 if [ ${#patches[@]} -eq 0 ]; then
-  echo "FAIL  eco_mutants: no mutant given"
+  echo "FAIL  cause_mutants: no mutant given"
   exit 1
 fi
 mkdir -p "$out"
@@ -128,5 +129,5 @@ for patch in "${patches[@]}"; do
   fi
 done
 
-echo "eco_mutants: $killed of ${#patches[@]} killed"
+echo "cause_mutants: $killed of ${#patches[@]} killed"
 exit $status
