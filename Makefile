@@ -84,7 +84,7 @@ $(P)/3_1_place_gp.odb: $(P)/3_1_place_gp.md5
 
 # placement and repair
 $(P)/3_2_place.md5: $(P)/3_1_place_gp.odb FORCE
-	$(call stamp,$@,$< $(P_SDCS) $(P_SETUP) flow/lib/place.tcl $(wildcard $(P_FLOW)/place.tcl),)
+	$(call stamp,$@,$< $(P_SDCS) $(P_SETUP) flow/lib/place.tcl flow/lib/spares.tcl $(wildcard $(P_FLOW)/place.tcl),)
 
 $(P)/3_2_place.odb: $(P)/3_2_place.md5
 	$(call run_stage,$(P)/logs/3_2_place.log,$(P_ENV) $(PNR) flow/lib/place.tcl)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source $lib_dir/spares.tcl
 
 load_stage 3_1_place_gp
 source $flow_dir/setup.tcl
@@ -23,6 +24,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- spare cells
+# Clusters where they reach the registers, in the gaps of the legal
+# placement (Stirling-PFE Specification, section 15.4).
+spare_clusters [spare_cover_targets {} $spare_reach_radius]
 check_placement -verbose
 
 # ---------------------------------------------------------------- results

@@ -105,6 +105,18 @@ set scan_excluded        {u_tap.*}
 set scan_test_clock      tck
 set sync_first_stage     {*sync*.stage_1*}
 
+# ---------------------------------------------------------------- spare cells
+# One cluster beside the TAP's state and instruction registers, one beside
+# the test controller, and as many more over the registers of the spine and
+# the header bands as bring every register within this reach (um) of a
+# cluster's target; the check holds 40 um to each kind of spare in the
+# routed layout. The revision field stands beside the identification
+# register.
+set spare_reach_radius   32
+set spare_tap_cells      {u_tap.state* u_tap.instruction*}
+set spare_test_cells     u_test_ctrl.*
+set spare_revision_cells *u_revision*
+
 # ---------------------------------------------------------------- placement
 set place_density        0.55
 set signal_layers        M2-M7

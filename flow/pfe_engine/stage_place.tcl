@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. lib common.tcl]
 source $flow_dir/views.tcl
+source $lib_dir/spares.tcl
 
 load_engine_stage 3_1_place_gp
 source $flow_dir/setup.tcl
@@ -19,6 +20,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- spare cells
+# One cluster beside the TAP's state and instruction registers and one
+# beside the test controller, the others where they reach the registers of
+# the spine and the header bands; then the revision field's cells beside the
+# cells that read them (Stirling-PFE Specification, section 15.4).
+set spare_seeds [list [spare_centre $spare_tap_cells] [spare_centre $spare_test_cells]]
+set spare_runs [spare_clusters [spare_cover_targets $spare_seeds $spare_reach_radius]]
+spare_place_revision $spare_runs $spare_revision_cells
 check_placement -verbose
 
 # ---------------------------------------------------------------- results

@@ -10,6 +10,12 @@ set clock_wire_layer    M5
 set macro_clock_pins    {fakeram_256x64 {clk} fakeregfile_128x64 {rclk wclk}}
 set macro_clock_buffer  BUFx12f_ASAP7_75t_L
 
+# The engine-wide skew (90 ps, Stirling-PFE Specification, section 9.1)
+# counts the partition's earliest register against the top's latest, so the
+# partition's own spread is bounded. Left free, the tree builder spent 34 ps
+# of it (run P07).
+set clock_max_skew      20
+
 # ---------------------------------------------------------------- macro clock pins
 # The tree builder would put the eight macros on a branch of their own and
 # clock them well ahead of the flops. Their clock pins are taken off the
@@ -33,7 +39,7 @@ puts "clock: [llength $macro_clock_iterms] macro clock pins held off the tree"
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on the
 # upper layers, so it is estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------- macro leaves
 # Each macro clock pin gets a leaf buffer of its own beside it, driven by the

@@ -48,6 +48,13 @@ set scan_out_port       scan_out
 set scan_enable         scan_en
 set sync_first_stage    {*sync*.stage_1*}
 
+# ---------------------------------------------------------------- spare cells
+# Clusters are added until every register lies within this reach (um) of
+# a cluster's target; the check holds 35 um to each kind of spare in the
+# routed layout, which leaves room for a kind's place in its cluster and for
+# the registers that legalization moves.
+set spare_reach_radius  24
+
 # ---------------------------------------------------------------- placement
 set place_density       0.60
 set signal_layers       M2-M6
@@ -57,9 +64,11 @@ set port_buffer         BUFx4_ASAP7_75t_L
 set clock_layers        M4-M6
 
 # Hold is repaired at FF with room for the 4 to 6 ps that flat timing of the
-# engine reads worse than the partition alone.
+# engine reads worse than the partition alone, and for the 3 ps that the
+# routed partition read worse than the repair's margin (run P08: +6.8 ps
+# at sign-off against a margin of 10 ps).
 set setup_margin        20
-set hold_margin         10
+set hold_margin         14
 
 # Fill and decap come in both threshold voltages (LVT and SLVT), because a
 # filler must match the implant of its neighbours.
