@@ -2,7 +2,7 @@
 # checks.mk : floorplan and scan target checks
 # ============================================================================
 
-FLOORPLAN_STAGE   ?= 3_1_place_gp
+FLOORPLAN_STAGE   ?= 3_2_place
 FPCHECK_PARTITION ?= build/pfe_partition
 FPCHECK_ENGINE    ?= build/pfe_engine
 FPCHECK_DIR       := build/fpcheck
@@ -16,7 +16,7 @@ check-floorplan-partition: $(FPCHECK_PARTITION)/$(FLOORPLAN_STAGE).odb
 	  CHAIN_FILE=$(FPCHECK_PARTITION)/scan_chains.txt \
 	  $(PNR) checks/floorplan.tcl
 
-check-floorplan-engine: $(FPCHECK_ENGINE)/$(FLOORPLAN_STAGE).odb $(FPCHECK_PARTITION)/3_1_place_gp.odb
+check-floorplan-engine: $(FPCHECK_ENGINE)/$(FLOORPLAN_STAGE).odb $(FPCHECK_PARTITION)/3_2_place.odb
 	LEVEL=pfe_engine FLOW_DIR=flow/pfe_engine CHECK_DB=$< \
 	  CHAIN_FILE=$(FPCHECK_ENGINE)/scan_chains.txt \
 	  PARTITION_CHAIN_FILE=$(FPCHECK_PARTITION)/scan_chains.txt \
@@ -25,11 +25,11 @@ check-floorplan-engine: $(FPCHECK_ENGINE)/$(FLOORPLAN_STAGE).odb $(FPCHECK_PARTI
 # ---------------------------------------------------------------- bad input
 # The check must fail on damaged copies of the placed partition, with one
 # FAIL line for every fault listed in the case's expected file: one copy
-# holds too much for its outline and breaks the other targets, the other
-# holds too little.
-FPCHECK_CASES := damage:expected damage_sparse:expected_sparse
+# holds too much for its outline and breaks the other targets, one holds
+# too little, and one has lost its spare cells.
+FPCHECK_CASES := damage:expected damage_sparse:expected_sparse damage_spares:expected_spares
 
-check-floorplan-selftest: $(FPCHECK_PARTITION)/3_1_place_gp.odb
+check-floorplan-selftest: $(FPCHECK_PARTITION)/3_2_place.odb
 	@mkdir -p $(FPCHECK_DIR)/selftest
 	@for case in $(FPCHECK_CASES); do \
 	  script=$${case%%:*}; expected=$(FPCHECK_BAD)/$${case##*:}.txt; \

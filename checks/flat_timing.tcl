@@ -12,7 +12,9 @@ set part_spef    $::env(FLAT_PARTITION_SPEF)
 set report_dir   $::env(FLAT_REPORT_DIR)
 
 set insertion_limit [expr {[info exists ::env(FLAT_INSERTION_LIMIT)] ? $::env(FLAT_INSERTION_LIMIT) : 595}]
-set skew_limit      [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 100}]
+# Skew is held to the 90 ps design target of release 2.0, 10 ps inside the
+# specification's limit of 100 ps.
+set skew_limit      [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 90}]
 set port_window     [expr {[info exists ::env(FLAT_PORT_WINDOW)] ? $::env(FLAT_PORT_WINDOW) : {565 595}}]
 
 # The latest flop or macro keeps this much below the insertion limit at SS.

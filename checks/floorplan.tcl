@@ -26,6 +26,22 @@ set chain_balance     0.02
 set gap_limit_um      10.0
 set buffer_masters    {^(BUF|HB|INV|CKINV)}
 
+# Spare cells (Stirling-PFE Specification, section 15): clusters by level,
+# the largest distance from a register to the nearest spare of each kind,
+# the cells of one cluster by cell family, and the layers that a tie net may
+# use.
+set spare_levels {
+  pfe_partition {13 35.0}
+  pfe_engine    {14 40.0}
+}
+set spare_cluster_mix {
+  INV 2 BUF 2 NAND2 1 NOR2 1 AND2 1 OR2 1 AO21 2 AOI22 1 NOR3 1 AND5 1 XOR2 1 TIELO 2
+}
+set spare_tie_layers  {M1 M2 M3}
+# The revision field's cells stand within this distance of the cells that
+# read them, beside the TAP.
+set revision_reach_um 10.0
+
 # Pin sides of the top, first match wins.
 set top_pin_sides {
   hdr_*      west
@@ -828,6 +844,284 @@ check_group scan_order_file {
   }
   result scan_order_file [expr {[dict size $listed] == [dict size $chains] && [llength $differ] == 0}] \
     "[dict size $listed] chains listed, [llength $differ] differ [lrange $differ 0 3]" "as traced"
+}
+
+# ---------------------------------------------------------------- spare cells
+proc spare_family {master} {
+  return [regsub {x[0-9p]+f?_ASAP7.*$} $master {}]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Layers of a net's routed wire, by walking its shapes.
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+lassign [dict get $spare_levels $level] spare_clusters spare_reach_um
+
+check_group spare_count {
+  set per_cluster 0
+  foreach {family count} $spare_cluster_mix {
+    incr per_cluster $count
+  }
+  set found [dict create]
+  foreach inst $spares {
+    dict incr found [spare_family [[$inst getMaster] getName]]
+  }
+  set wrong {}
+  foreach {family count} $spare_cluster_mix {
+    set have [expr {[dict exists $found $family] ? [dict get $found $family] : 0}]
+    if {$have != $count * $spare_clusters} {
+      lappend wrong "$family $have"
+    }
+  }
+  foreach family [dict keys $found] {
+    if {![dict exists $spare_cluster_mix $family]} {
+      lappend wrong "$family [dict get $found $family] not planned"
+    }
+  }
+  set logic 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] getName] ni $fill_cells
+        && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      incr logic
+    }
+  }
+  set wanted [expr {$spare_clusters * $per_cluster}]
+  result spare_count [expr {[llength $wrong] == 0 && [llength $spares] == $wanted}] \
+    [format "%d spare cells, %.2f%% of %d cells%s" [llength $spares] \
+      [expr {$logic ? 100.0 * [llength $spares] / $logic : 0}] $logic \
+      [expr {[llength $wrong] ? ", off: [join [lrange $wrong 0 4] {, }]" : ""}]] \
+    "$spare_clusters clusters of $per_cluster, $wanted cells"
+}
+
+check_group spare_ties {
+  set wrong {}
+  set ties 0
+  foreach inst $spares {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      lappend wrong "$name [$inst getPlacementStatus]"
+    }
+    set family [spare_family [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$family eq "TIELO" || [$iterm isInputSignal]} {
+        # A tie net is named spare_, driven by a spare tie cell and read by
+        # spare gates alone.
+        if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
+          lappend wrong "$name/$pin not on a spare tie net"
+          continue
+        }
+        if {$family eq "TIELO"} {
+          incr ties
+          foreach load [$net getITerms] {
+            if {![string match spare_* [[$load getInst] getName]]} {
+              lappend wrong "[$net getName] reaches [[$load getInst] getName]"
+            }
+          }
+          if {[llength [$net getBTerms]] > 0} {
+            lappend wrong "[$net getName] reaches a port"
+          }
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend wrong "$name/$pin loaded by [$net getName]"
+      }
+    }
+  }
+  result spare_ties [expr {[llength $wrong] == 0 && $ties == 2 * $spare_clusters}] \
+    "$ties tie cells, [llength $wrong] faults [lrange $wrong 0 3]" \
+    "inputs tied low by a tie cell of the cluster, outputs unloaded, fixed"
+}
+
+# Tie nets and the revision field's bit nets on the lowest layers, so that a
+# metal change can cut and rewire them. A placed database has no wires,
+# which the line says.
+set spare_wired 0
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_* [$net getName]] && [$net getWire] ne "NULL"} {
+    set spare_wired 1
+    break
+  }
+}
+if {$spare_wired} {
+  check_group spare_tie_layers {
+    set wrong {}
+    set nets 0
+    set revision_nets 0
+    foreach net [$block getNets] {
+      if {[string match *u_revision.revision* [$net getName]]} {
+        incr revision_nets
+      } elseif {[string match spare_*_tie_* [$net getName]]} {
+        incr nets
+      } else {
+        continue
+      }
+      set layers [wire_layers $net]
+      if {[llength $layers] == 0} {
+        lappend wrong "[$net getName] unrouted"
+      }
+      foreach layer $layers {
+        if {$layer ni $spare_tie_layers} {
+          lappend wrong "[$net getName] $layer"
+        }
+      }
+    }
+    set revision_wanted [expr {$level eq "pfe_engine" ? 4 : 0}]
+    result spare_tie_layers [expr {$nets == 2 * $spare_clusters && $revision_nets == $revision_wanted
+                                   && [llength $wrong] == 0}] \
+      "$nets tie nets, $revision_nets revision nets, [llength $wrong] off [lrange $wrong 0 3]" \
+      "on [join $spare_tie_layers {, }]"
+  }
+} else {
+  puts "NOTE  spare_tie_layers    no tie net is routed in this database; the layers are judged on the routed layout"
+}
+
+check_group spare_reach {
+  set kinds [dict create]
+  foreach inst $spares {
+    set family [spare_family [[$inst getMaster] getName]]
+    if {$family ne "TIELO"} {
+      dict lappend kinds $family [inst_centre $inst]
+    }
+  }
+  if {[dict size $kinds] == 0} {
+    error "no spare gate in the layout"
+  }
+  set registers 0
+  set worst 0
+  set worst_at ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    incr registers
+    lassign [inst_centre $inst] x y
+    dict for {family points} $kinds {
+      set nearest -1
+      foreach point $points {
+        lassign $point px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest < 0 || $d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at "[$inst getName] to $family"
+      }
+    }
+  }
+  set missing {}
+  foreach {family count} $spare_cluster_mix {
+    if {$family ne "TIELO" && ![dict exists $kinds $family]} {
+      lappend missing $family
+    }
+  }
+  result spare_reach [expr {$registers > 0 && [llength $missing] == 0 && [um $worst] <= $spare_reach_um}] \
+    [format "largest %.1f um over %d registers (%s)%s" [um $worst] $registers $worst_at \
+      [expr {[llength $missing] ? ", no spare $missing" : ""}]] \
+    "at most $spare_reach_um um to each kind"
+}
+
+# The revision field of the engine: a tie-high and a tie-low cell for each
+# IDCODE version bit beside the cells that read it, and the value that the
+# wiring gives equal to the RTL's IDCODE_VERSION.
+if {$level eq "pfe_engine"} {
+  check_group revision {
+    set file [open rtl/pfe_engine.sv]
+    set text [read $file]
+    close $file
+    if {![regexp {IDCODE_VERSION\s*=\s*4'h([0-9a-fA-F])} $text -> digit]} {
+      error "no IDCODE_VERSION in rtl/pfe_engine.sv"
+    }
+    set expected [scan $digit %x]
+    set bits [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match *u_revision* [$inst getName]]
+          && [regexp {g_bit\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+        dict lappend bits $bit $inst
+      }
+    }
+    set wrong {}
+    set value 0
+    set far 0
+    for {set bit 0} {$bit < 4} {incr bit} {
+      if {![dict exists $bits $bit] || [llength [dict get $bits $bit]] != 2} {
+        lappend wrong "bit $bit lacks its pair"
+        continue
+      }
+      set families [lsort [lmap inst [dict get $bits $bit] {spare_family [[$inst getMaster] getName]}]]
+      if {$families ne {TIEHI TIELO}} {
+        lappend wrong "bit $bit cells $families"
+        continue
+      }
+      set driving {}
+      foreach inst [dict get $bits $bit] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+          lappend wrong "[$inst getName] [$inst getPlacementStatus]"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+          }
+          set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+          if {[llength $loads] > 0} {
+            lappend driving [spare_family [[$inst getMaster] getName]]
+            lassign [inst_centre $inst] x y
+            foreach load $loads {
+              lassign [inst_centre [$load getInst]] lx ly
+              set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+            }
+          }
+        }
+      }
+      if {[llength $driving] != 1} {
+        lappend wrong "bit $bit driven by [llength $driving] cells"
+        continue
+      }
+      if {$driving eq "TIEHI"} {
+        set value [expr {$value | (1 << $bit)}]
+      }
+    }
+    result revision [expr {[llength $wrong] == 0 && $value == $expected && [um $far] <= $revision_reach_um}] \
+      [format "version 4'h%X from tie cells, loads within %.1f um%s" $value [um $far] \
+        [expr {[llength $wrong] ? ", [join [lrange $wrong 0 3] {, }]" : ""}]] \
+      [format "4'h%X as in the RTL, within %.0f um" $expected $revision_reach_um]
+  }
 }
 
 # ---------------------------------------------------------------- verdict

@@ -52,9 +52,9 @@ foreach library [[ord::get_db] getLibs] {
 }
 set count [expr {int(ceil(650.0 * $dbu * $dbu / $largest_area))}]
 for {set i 0} {$i < $count} {incr i} {
-  set spare [odb::dbInst_create $block $largest "spare_$i"]
-  $spare setLocation [expr {100 * $dbu}] [expr {45 * $dbu}]
-  $spare setPlacementStatus PLACED
+  set padding [odb::dbInst_create $block $largest "padding_$i"]
+  $padding setLocation [expr {100 * $dbu}] [expr {45 * $dbu}]
+  $padding setPlacementStatus PLACED
 }
 
 # ---------------------------------------------------------------- scan
