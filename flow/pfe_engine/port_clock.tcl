@@ -136,3 +136,119 @@ proc trim_port_branches {pins offset} {
   set_dont_touch [get_cells port_clock_delay*]
   report_port_window $pins
 }
+
+# ---------------------------------------------------------------- late leaves
+# A leaf of the tree that clocks other registers later than the insertion
+# limit less its margin gets the next faster size of its buffer. Run E16
+# left one BUFx4 leaf with five merge registers at 596.7 ps, above every
+# port register. Returns the number of leaves resized.
+proc late_leaves {port_pins limit} {
+  set skip [dict create]
+  foreach pin $port_pins {
+    dict set skip [get_full_name $pin] 1
+  }
+  set late [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $skip [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    if {![dict exists $late $driver] || [dict get $late $driver] < $arrival} {
+      dict set late $driver $arrival
+    }
+  }
+  return $late
+}
+
+proc late_leaf_count {port_pins limit} {
+  set late [late_leaves $port_pins $limit]
+  dict for {driver arrival} $late {
+    puts [format "clock: %s clocks a register at %.1f ps" $driver $arrival]
+  }
+  return [dict size $late]
+}
+
+proc late_leaf_round {port_pins limit} {
+  set db [ord::get_db]
+  set resized 0
+  dict for {driver arrival} [late_leaves $port_pins $limit] {
+    set inst [[ord::get_db_block] findInst $driver]
+    set size [lsearch $::late_leaf_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $::late_leaf_sizes] - 1} {
+      puts [format "clock: %s clocks a register at %.1f ps and has no faster size" $driver $arrival]
+      continue
+    }
+    $inst swapMaster [$db findMaster [lindex $::late_leaf_sizes [expr {$size + 1}]]]
+    puts [format "clock: %s clocks a register at %.1f ps, now %s" $driver $arrival \
+      [lindex $::late_leaf_sizes [expr {$size + 1}]]]
+    incr resized
+  }
+  return $resized
+}
+
+# ---------------------------------------------------------------- partition pins
+# One round of delay stages at the partitions' clock pins, aimed at the
+# latest pin that has no stage of its own. A pin more than guard before it
+# gets a stage of the fastest size; a pin with a stage gets the next slower
+# size while it is more than guard early, and the next faster one while it
+# is more than guard late. Returns the number of stages added or resized.
+proc partition_pin_round {pins guard sizes} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set arrivals {}
+  set drivers {}
+  set free {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    set net [get_nets -of_objects $pin]
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    lappend arrivals $arrival
+    lappend drivers $driver
+    if {![string match partition_clock_delay* $driver]} {
+      lappend free $arrival
+    }
+  }
+  if {[llength $free] == 0} {
+    error "clock: every partition pin has a delay stage of its own"
+  }
+  set target [tcl::mathfunc::max {*}$free]
+  set changed 0
+  foreach pin $pins arrival $arrivals driver $drivers {
+    set name [get_full_name $pin]
+    if {![string match partition_clock_delay* $driver]} {
+      if {$arrival < $target - $guard} {
+        insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] \
+          -buffer_name partition_clock_delay -net_name partition_clock_delay
+        puts [format "clock: %s at %.1f ps, %.1f ps early, a stage of its own" $name $arrival \
+          [expr {$target - $arrival}]]
+        incr changed
+      }
+      continue
+    }
+    set inst [$block findInst $driver]
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$arrival < $target - $guard && $size < [llength $sizes] - 1} {
+      incr size
+    } elseif {$arrival > $target + $guard && $size > 0} {
+      incr size -1
+    } else {
+      continue
+    }
+    $inst swapMaster [$db findMaster [lindex $sizes $size]]
+    puts [format "clock: %s at %.1f ps against %.1f ps, stage now %s" $name $arrival $target \
+      [lindex $sizes $size]]
+    incr changed
+  }
+  return $changed
+}
+
+proc report_partition_pins {pins} {
+  set arrivals [lmap pin $pins {clock_arrival $pin}]
+  puts [format "clock: partition pins at %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

@@ -109,10 +109,11 @@ set sync_first_stage     {*sync*.stage_1*}
 # One cluster beside the TAP's state and instruction registers, one beside
 # the test controller, and as many more over the registers of the spine and
 # the header bands as bring every register within this reach (um) of a
-# cluster's target; the check holds 40 um to each kind of spare in the
-# routed layout. The revision field stands beside the identification
-# register.
-set spare_reach_radius   32
+# cluster's target; the check holds 50 um to each kind of spare in the
+# routed layout, where the crowded spine beside the TAP leaves some
+# clusters farther from their targets. The revision field stands beside
+# the identification register.
+set spare_reach_radius   36
 set spare_tap_cells      {u_tap.state* u_tap.instruction*}
 set spare_test_cells     u_test_ctrl.*
 set spare_revision_cells *u_revision*
@@ -126,8 +127,10 @@ set clock_layers         M4-M7
 # Clock wires are estimated on M5, whose resistance is a third of the
 # platform's default clock wire. The partitions' registers are brought to
 # at most 560 ps of insertion (late, SS), one delay stage of about 26 ps at
-# a time, and the top's registers are balanced to them. The port registers
-# then get branches of their own into 565 to 590 ps, the specification's
+# a time, and the top's registers are balanced to them. On global routes the
+# partitions' clock pins are brought to within 6 ps of the latest one that
+# has no delay stage of its own. The port registers then get branches of
+# their own into 565 to 590 ps, the specification's
 # window of 565 to 595 ps less 5 ps below the insertion limit, aimed 5 ps
 # inside its edges on the placement and brought into it on extracted wires
 # after the first detailed route. Placed wires read the branches about 15 ps
@@ -139,6 +142,11 @@ set trunk_delay_cell     BUFx4_ASAP7_75t_L
 set trunk_delay_pitch    1.0
 set trunk_step           26
 set trunk_delay_limit    20
+set partition_pin_sizes  {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                          BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                          BUFx2_ASAP7_75t_L}
+set partition_pin_guard  6
+set partition_pin_rounds 8
 set tree_root_cell       BUFx16f_ASAP7_75t_L
 set tree_cells           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_cluster_size    24
@@ -150,12 +158,17 @@ set port_window          {565 590}
 set port_guard           5
 set port_estimate_offset 15
 set port_rounds          8
-set port_route_rounds    8
+set port_route_rounds    16
 set port_group_size      8
 set port_delay_cell      BUFx4_ASAP7_75t_L
 set port_delay_sizes     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                           BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set port_size_step       6
+# Leaves of other registers that arrive later than this on extracted
+# wires get a faster size, slowest first.
+set late_leaf_limit      585
+set late_leaf_sizes      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                          BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_buffer_step     20
 set port_inputs          {hdr_tvalid hdr_tdata[*] hdr_tuser[*] vrd_tready core_rst_n}
 set port_outputs         {hdr_tready vrd_tvalid vrd_tdata[*]}

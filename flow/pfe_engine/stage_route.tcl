@@ -19,6 +19,29 @@ global_route -verbose -congestion_report_file [report_file 5_1_groute_congestion
 estimate_parasitics -global_routing
 report_stage_timing 5_1_groute $corners
 
+# ---------------------------------------------------------------- partition pins
+# On placed wires the tree reaches the eight partitions' clock pins within
+# 5 ps, but routed, the middle rows' pins were 15 to 20 ps ahead of the outer
+# rows' (run E16, flat: earliest registers at 491 against 511 ps), and the
+# earliest partition registers set the engine-wide skew. On global routes,
+# each pin that the clock reaches more than the guard before the latest gets
+# a delay stage of its own, sized round by round, ahead of the hold repair.
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] \
+  -filter "name == core_clk"]
+report_partition_pins $partition_pins
+for {set round 1} {$round <= $partition_pin_rounds} {incr round} {
+  global_route -start_incremental
+  set inserted [partition_pin_round $partition_pins $partition_pin_guard $partition_pin_sizes]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file 5_1_groute_congestion.rpt]
+  estimate_parasitics -global_routing
+  report_partition_pins $partition_pins
+  if {$inserted == 0} {
+    break
+  }
+}
+set_dont_touch [get_cells -quiet partition_clock_delay*]
+
 # ---------------------------------------------------------------- repair
 # No repair_design here: on global routes the router's own version buffers
 # every net over the partitions for edge rate, 10,000 buffers that no limit
@@ -79,6 +102,7 @@ proc eco_port_branches {pins round} {
   unset_dont_touch [get_cells port_clock_delay*]
   lassign [trim_round $pins 0] inserted changed stuck
   puts "clock: on extracted wires, round $round, $inserted branches added, $changed resized or removed, $stuck out of reach"
+  incr changed [late_leaf_round $pins $::late_leaf_limit]
   set_dont_touch [get_cells port_clock_delay*]
   detailed_placement
 
@@ -120,7 +144,8 @@ for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef [stage_file 5_route.spef]
   read_spef [stage_file 5_route.spef]
-  if {[report_port_window $port_pins]} {
+  set leaves_late [late_leaf_count $port_pins $late_leaf_limit]
+  if {[report_port_window $port_pins] && $leaves_late == 0} {
     break
   }
   if {$round > $port_route_rounds} {
