@@ -32,7 +32,7 @@ set buffer_masters    {^(BUF|HB|INV|CKINV)}
 # use.
 set spare_levels {
   pfe_partition {13 35.0}
-  pfe_engine    {14 40.0}
+  pfe_engine    {16 50.0}
 }
 set spare_cluster_mix {
   INV 2 BUF 2 NAND2 1 NOR2 1 AND2 1 OR2 1 AO21 2 AOI22 1 NOR3 1 AND5 1 XOR2 1 TIELO 2

@@ -268,7 +268,10 @@ mbist-fault: $(SCAN_SIM)/cells/asap7_cells.v
 # case is a bad input, the stuck node bank with the bench told that the
 # macros are clean, and the bench must fail it. Every run must read done
 # within MBIST_CYCLE_LIMIT core_clk cycles, counted from the instruction
-# scan (the specification's limit for the final netlist).
+# scan (the specification's limit for the final netlist). A copy of the
+# engine netlist with revision bit 2 wired to its tie-high cell, as a
+# metal revision would wire it, must read IDCODE 32'h7504_6001, which the
+# bench refuses: the version comes from the revision cells of the netlist.
 MBIST_PARTITION_NETLIST ?= build/pfe_partition/6_final.v
 MBIST_ENGINE_NETLIST    ?= build/pfe_engine/6_final.v
 MBIST_CYCLE_LIMIT       ?= 40000
@@ -304,6 +307,20 @@ mbist-gate: $(CELL_MODELS)
 	    tail -5 $$name.log; echo "FAIL  mbist-gate fault=$$fault, $$node_bank node bank model (exit $$run)"; status=1; \
 	  fi; \
 	done; \
+	name=$(MBIST_GATE)/revision_bit_2; \
+	python3 tests/revision_rewire.py $(MBIST_GATE)/pfe_engine.v $$name.v 2 > $$name.rewire.log 2>&1 \
+	  || { cat $$name.rewire.log; echo "FAIL  mbist-gate revision rewire"; exit 1; }; \
+	printf '%s\n' $(CELL_MODELS) $(wildcard sim/cells/*.sv) sim/macros/fakeram_256x64.sv \
+	  sim/macros/fakeregfile_128x64.sv model/pfe_model_pkg.sv $(MBIST_GATE)/pfe_partition.v $$name.v \
+	  tb/pfe_mbist_fault_tb.sv > $$name.f; \
+	$(SIM) $(SIM_OPTS) -f $$name.f $(SIM_TOP) pfe_mbist_fault_tb +fault=none \
+	  +cycle_limit=$(MBIST_CYCLE_LIMIT) > $$name.log 2>&1; \
+	echo "---- revision bit 2 wired to its tie-high cell, as a metal revision to 4'h7 would"; \
+	if grep -q "^BENCH FAIL IDCODE 75046001" $$name.log; then \
+	  echo "PASS  mbist-gate revision rewire read IDCODE 32'h7504_6001 and was refused"; \
+	else \
+	  tail -5 $$name.log; echo "FAIL  mbist-gate revision rewire did not read IDCODE 32'h7504_6001"; status=1; \
+	fi; \
 	exit $$status
 
 # ---------------------------------------------------------------- error-cause mutants
