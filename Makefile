@@ -256,14 +256,17 @@ build/pfe_engine/pfe_engine_fast.lib: build/pfe_engine/6_final.odb flow/pfe_engi
 	  $(E_ENV) TIMING_VIEWS=1 VIEW_CORNER=FF $(PNR) flow/pfe_engine/abstract.tcl)
 
 # ---------------------------------------------------------------- README picture
-# A small picture of the routed engine for the README, drawn from its DEF.
+# A small picture of the routed engine for the README, drawn from its DEF,
+# with the spare clusters marked in yellow and the revision field in red.
 .PHONY: pictures
 pictures:
 	@test -f build/pfe_engine/6_final.def || { echo "pictures: no routed engine; run make engine-final"; exit 1; }
 	@mkdir -p doc/images
 	$(E_ENV) IMAGE_STAGE=6_final IMAGE_RESOLUTION=0.6 IMAGE_OUT=doc/images/pfe_engine.png \
+	  IMAGE_MARKS=build/pfe_engine/image_marks.txt \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/pfe_engine/stage_image.tcl \
 	  > build/pfe_engine/logs/image_readme.log 2>&1
+	python3 flow/pfe_engine/mark_image.py doc/images/pfe_engine.png build/pfe_engine/image_marks.txt 0.6
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC and scan chain order of
