@@ -276,6 +276,8 @@ pictures:
 # sign-off judged.
 H          := build/handoff
 HW         := build/handoff_work
+# The release that the manifest names.
+RELEASE    ?= 2.0
 STA        ?= sta
 H_LEVELS   := pfe_partition pfe_engine
 H_MODES    := func shift capture mbist
@@ -372,7 +374,7 @@ $(H)/macros/%.lef: $(PLATFORM_DIR)/lef/%.lef FORCE
 handoff: $(H_FILES)
 	@find $(H) -type f ! -name manifest.txt $(foreach file,$(H_FILES),! -path $(file)) \
 	  -print -delete | sed 's/^/handoff: removed /'
-	python3 flow/handoff/manifest.py $(H) $(H)/manifest.txt \
+	HANDOFF_RELEASE=$(RELEASE) python3 flow/handoff/manifest.py $(H) $(H)/manifest.txt \
 	  $(foreach level,$(H_LEVELS),$(level):$(H_BUILD_$(level)):build/signoff/$(H_NAME_$(level))/report.json)
 
 # ---------------------------------------------------------------- hand-off check

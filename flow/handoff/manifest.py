@@ -28,8 +28,10 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
 
+    release = os.environ.get("HANDOFF_RELEASE", "")
     lines = [
         "# Stirling-PFE hand-off views",
+        f"release {release if release else 'not named'}",
         f"commit  {commit}",
         f"tree    {'clean' if not changed else 'modified, ' + str(len(changed)) + ' paths differ from the commit'}",
     ]
