@@ -930,6 +930,10 @@ check_group spare_ties {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
       lappend wrong "$name [$inst getPlacementStatus]"
     }
+    # A netlist may not give a wire and a cell one name.
+    if {[$block findNet $name] ne "NULL"} {
+      lappend wrong "$name names a net too"
+    }
     set family [spare_family [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {

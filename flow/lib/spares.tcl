@@ -10,7 +10,9 @@
 # ---------------------------------------------------------------- cluster
 # Cells of one cluster in the order they stand in their runs: two halves,
 # each with a tie cell of its own at the end that faces the other half, so
-# that each tie net stays within its run. Name and master.
+# that each tie net stays within its run. Name and master. A tie net is
+# named spare_cNN_tie_K, apart from every cell name, since a netlist may
+# not give a wire and a cell one name.
 set spare_cluster_cells {
   inv_0   INVx1_ASAP7_75t_L
   inv_1   INVx1_ASAP7_75t_L
@@ -20,8 +22,8 @@ set spare_cluster_cells {
   nor2    NOR2x1_ASAP7_75t_L
   and2    AND2x2_ASAP7_75t_L
   or2     OR2x2_ASAP7_75t_L
-  tie_0   TIELOx1_ASAP7_75t_L
-  tie_1   TIELOx1_ASAP7_75t_L
+  tielo_0 TIELOx1_ASAP7_75t_L
+  tielo_1 TIELOx1_ASAP7_75t_L
   ao21_0  AO21x1_ASAP7_75t_L
   ao21_1  AO21x1_ASAP7_75t_L
   aoi22   AOI22x1_ASAP7_75t_L
@@ -169,7 +171,7 @@ proc spare_cluster {runs name x y} {
     }
     set inst [odb::dbInst_create $block $master ${name}_$kind]
     lset halves $half [concat [lindex $halves $half] [list $inst]]
-    if {$kind eq "tie_0"} {
+    if {$kind eq "tielo_0"} {
       set half 1
     }
   }
@@ -181,7 +183,7 @@ proc spare_cluster {runs name x y} {
   foreach insts $halves {
     set tie_net [odb::dbNet_create $block ${name}_tie_$k]
     foreach inst $insts {
-      set tie [string match *_tie_* [$inst getName]]
+      set tie [string match *_tielo_* [$inst getName]]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] eq "SIGNAL" && ($tie || [$mterm getIoType] eq "INPUT")} {
