@@ -132,7 +132,7 @@ check-vt-selftest:
 # the engine-level set-up of sign-off (partition timing views, parasitics
 # extracted as sign-off extracts them, a corner a session) against the flat
 # set-up of the flat timing check, changing one thing at a time. About ten
-# minutes; the table is CORR_DIR/table.txt. Not part of make signoff.
+# minutes; the table ends CORR_DIR/run.log. Not part of make signoff.
 CORR_DIR ?= build/pfe_engine/correlation
 
 .PHONY: clock-correlation
@@ -144,5 +144,4 @@ clock-correlation:
 	  CORR_PARTITION_DEF=build/pfe_partition/6_final.def CORR_PARTITION_LEF=build/pfe_partition/pfe_partition.lef \
 	  CORR_PARTITION_LIB=build/pfe_partition/pfe_partition_slow.lib CORR_DIR=$(CORR_DIR) \
 	  CORR_SIGNOFF_TIMER="$(OPENROAD) -no_init -no_splash -threads 4 -exit" \
-	  $(PNR) checks/clock_correlation.tcl > $(CORR_DIR)/run.log 2>&1 || { tail -20 $(CORR_DIR)/run.log; false; }
-	@cat $(CORR_DIR)/table.txt
+	  $(PNR) checks/clock_correlation.tcl 2>&1 | tee $(CORR_DIR)/run.log
