@@ -174,6 +174,14 @@ set port_inputs          {hdr_tvalid hdr_tdata[*] hdr_tuser[*] vrd_tready core_r
 set port_outputs         {hdr_tready vrd_tvalid vrd_tdata[*]}
 
 # ---------------------------------------------------------------- repair
+# The routed top's last slew misses are mended by resizing their drivers,
+# aimed 20 ps below the 320-ps limit (the router's extraction and sign-off's
+# differed by up to 12 ps on one spine net, run R08).
+set slew_eco_limit       300
+set slew_eco_rounds      4
+set slew_eco_sizes       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                          BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                          BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set port_buffer          BUFx4_ASAP7_75t_L
 set slew_margin          25
 set setup_margin         20
