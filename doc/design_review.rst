@@ -283,3 +283,161 @@ result of its covering check on the layouts of runs P07 and E13.
        timing script checks a 5-ps margin (Specification, section 9.3).
      - flat timing of insertion and the port window
      - passes (584.8 ps, margin 10.2 ps, run E13)
+
+4 Release 2.0 Plan Review
+=========================
+
+The plan for the spare cells and the revision field of release 2.0
+(Specification, section 15, in its first form) was reviewed against the
+requirements and the specification before the layout work, by a review
+that had no part in the plan. It read the plan, the flow and check
+scripts, and measured the reach of the planned clusters on the placed
+development partition (run P08) and on cluster targets computed for a
+routed engine. It ran no layout. Each finding is listed below in the same
+form as section 2, with the result of its covering check on the release
+2.0 layouts (run R09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A grid of 4 x 3 clusters over the middle 96% of the partition's
+       registers left 9 to 24 registers a kind beyond the planned 30 um
+       (largest 34.3 um, lane 0's ``compare_operand`` in the first macro
+       channel and the result queue at the pin edge's south corner).
+     - serious
+     - Clusters are placed after detailed placement in the gaps of the
+       legal placement, at targets chosen to reach every register within
+       24 um (farthest register first, then the target that reaches the
+       most registers still out of reach); the specification and the check
+       hold 35 um to each kind on the routed layout (section 15.4).
+     - floorplan check ``spare_reach`` on the placed and routed partition
+     - passes (32.9 um, 13 clusters, run R09)
+   * - S2
+     - At the top, 8 clusters on the spine axis and 2 beside the TAP and
+       test controller left 1,705 of 2,420 registers beyond 40 um (up to
+       119 um): the intake, spine, merge and dispatch registers lie in the
+       five header bands, 130 um long. The density-limited trunk corridor
+       was taken as a full blockage, and the TAP's centre lay far from its
+       state register.
+     - serious
+     - The top's clusters are chosen by the same reach rule over its own
+       registers, seeded beside the TAP's state and instruction registers
+       and the test controller; a cluster stands in two halves, so that it
+       fits beside the trunk corridor, which stays a blockage.
+     - floorplan check ``spare_reach`` on the placed and routed engine
+       (``make signoff``)
+     - passes at 50 um (46.8 um, 16 clusters, run R09); the first plan's
+       40 um is not met
+   * - S3
+     - The specification's release 1.1 section and the committed CI still
+       described and ran the release 1.1 patches, which no longer apply
+       once the change stands in the RTL.
+     - serious
+     - Section 14 gives release 1.1 as history and says how it is rebuilt
+       from its own commit; the patches, ECO stages, configurations and
+       CI steps are retired; release 2.0 is a new base on every mask
+       (section 15.1).
+     - CI, ``make signoff`` from a clean checkout
+     - CI passes (run C04); see run R09
+   * - S4
+     - The sign-off of a later metal-only change on release 2.0 was not
+       planned beyond the names of the spares.
+     - moderate
+     - Section 15.6 gives the change's configuration: ``[frozen]`` keeps
+       ports, placement, clock tree, pins, pin order, outline and base
+       layers, excepting the ``spare_c*`` cells used, and its targets; a
+       threshold-voltage swap breaks the base layers, so slew fixes use a
+       spare buffer.
+     - no run: no metal-only change has been made on release 2.0
+     - open
+   * - S5
+     - One BUFx4 a cluster is weaker than the BUFx6f driver and repeaters
+       of the release 1.1 TAP change, and a repeat of that change could
+       not find its buffers.
+     - moderate
+     - Each cluster holds a BUFx4 and a BUFx6f; a long wire takes its
+       repeaters from the clusters along the way (section 15.3).
+     - floorplan check ``spare_count`` (mix per cluster)
+     - passes (run R09)
+   * - S6
+     - The reason for no spare flip-flop cited a 90-ps skew target that
+       section 9.1 did not hold, and the chain-order argument did not
+       hold for a new base layout.
+     - moderate
+     - Section 9.1 holds the 90-ps design target; section 15.3 rests the
+       decision on the combinational changes expected, on the tree
+       builder's refusal of a sink kept from repair, and on the load and
+       skew that a clock sink adds.
+     - flat timing skew at 90 ps in every mode
+     - passes (72.2 ps, run R09)
+   * - S7
+     - The revision field was kept in synthesis only: its bit nets were
+       not kept from repair in layout, their layers were not held, and no
+       check read the value back from the layout.
+     - moderate
+     - The flow keeps the tie cells and their bit nets from repair; the
+       floorplan check reads the version from the wiring (one driving tie
+       cell a bit) against the RTL's ``IDCODE_VERSION``, within 10 um of
+       its loads, and holds the bit nets to M1 to M3 once routed. March
+       C- through the TAP on the routed engine netlist reads IDCODE
+       32'h3504_6001.
+     - floorplan check ``revision`` and ``spare_tie_layers`` on the routed
+       engine, ``mbist-gate``
+     - passes (4'h3 from the wiring; the rewired copy reads 32'h7504_6001;
+       run R09)
+   * - S8
+     - The plan said that the cell counts of section 13 include the spares,
+       but they are the synthesized counts, which hold none; the
+       utilization table had no spares row.
+     - note
+     - Sections 11.1, 13 and 15.3 give the spares apart: none in the
+       synthesized netlist, counted in the routed cells and utilization.
+     - floorplan check ``utilization`` and ``spare_count``
+     - passes (54.6% routed, run R09)
+   * - S9
+     - Tie-offs: no entry is needed in the sign-off checks, and
+       electrical passes a tie cell with 31 loads, but the tie nets' layers
+       were not enforced by the flow and the kit has no antenna rules.
+     - note
+     - Each half-cluster has its own tie cell in its run, so each tie net
+       stays within a few microns; the check holds tie nets to M1 to M3;
+       section 15.4 says that antennas are not judged on this kit.
+     - floorplan check ``spare_tie_layers`` and ``spare_ties``, sign-off
+       electrical
+     - passes (run R09)
+   * - S10
+     - Five partition clusters stood in the 10-um macro channels that hold
+       the hold buffers and the pin wiring.
+     - note
+     - Clusters now go in the gaps that the legal placement leaves, after
+       the hold buffers' placement is legal; routing is judged on the
+       routed partition.
+     - sign-off routing and drc of the partition
+     - passes (run R09)
+   * - S11
+     - The merge's functional registers ``u_merge.spare_data`` and
+       ``spare_empty`` also hold the word spare.
+     - note
+     - Spare cells are named ``spare_c`` and the cluster's number; a later
+       ``[frozen]`` table excepts ``spare_c*`` (section 15.4).
+     - floorplan check ``spare_count`` and ``spare_ties`` (names; a spare
+       whose name is also a net's fails, after run R07 failed sign-off on
+       a tie cell and its net of one name)
+     - passes (run R09)
+   * - S12
+     - The requirements ask that every cell serve the function and rule
+       out logic added to reach a size; the plan gave no reason for cells
+       without a function.
+     - note
+     - Section 15.1 gives the reason: the spares serve a metal-only change
+       and are named, counted and checked apart from the logic.
+     - review of the text
+     - closed

@@ -266,7 +266,7 @@ update. The instructions are listed below.
 =============== ========= ====================================================
 Instruction     Code      Data register
 =============== ========= ====================================================
-IDCODE          4'b0010   32 bits, 32'h2504_6001 by default
+IDCODE          4'b0010   32 bits, 32'h3504_6001 by default
 MBIST           4'b1000   66 bits: run (bit 0), done (bit 1), fail[63:0]
                           (bits 65:2), with fail[8p + m] for macro m of
                           partition p
@@ -279,16 +279,30 @@ defaults.
 =========== ====================== ========= ===========================
 Bits        Field                  Default   Parameter
 =========== ====================== ========= ===========================
-31:28       version                4'h2      ``IDCODE_VERSION``
+31:28       version                4'h3      ``IDCODE_VERSION``
 27:12       part number            16'h5046  ``IDCODE_PART``
 11:1        manufacturer identity  11'h000   ``IDCODE_MANUFACTURER``
 0           fixed                  1
 =========== ====================== ========= ===========================
 
-The version is 4'h2 from release 1.1 and 4'h1 in release 1.0 (section 12).
-Chip integration sets ``IDCODE_MANUFACTURER`` to the chip maker's
-identity code before the engine is built for the chip. The default 11'h000
-is a placeholder and not a manufacturer's code.
+The version is 4'h3 from release 2.0, 4'h2 in release 1.1 and 4'h1 in
+release 1.0 (sections 12 and 13). Chip integration sets
+``IDCODE_MANUFACTURER`` to the chip maker's identity code before the
+engine is built for the chip. The default 11'h000 is a placeholder and not
+a manufacturer's code.
+
+From release 2.0 the version field is metal-programmable. Each of its four
+bits comes from the revision field ``u_tap.u_revision`` of the engine: a
+tie-high and a tie-low cell for each bit (``g_bit[b].u_tie_high``,
+``g_bit[b].u_tie_low``), placed beside the identification register's
+capture gate that reads the bit, with the bit's net wired to one of them
+on M1 to M3. A metal revision moves the version by cutting a changed bit's
+net from its tie cell and wiring it to the other cell of the pair, with no
+gate added and the base layers unchanged. Release 2.0 wires 4'h3: bits 0
+and 1 to their tie-high cells, bits 2 and 3 to their tie-low cells. Such a
+change comes with the RTL's new ``IDCODE_VERSION``, so that the sign-off
+equivalence check proves the new layout, and the hand-off views are
+written again (Stirling-PFE Specification, section 15.5).
 
 The engine has no boundary-scan register and no EXTEST or SAMPLE/PRELOAD
 instruction, because it has no chip pins. These stay with the chip's TAP
@@ -622,8 +636,45 @@ registers as release 1.0 (``u_spine.bc_data[346]`` at 517.6 ps at SS).
 On the views of run R06 the hand-off check gave the sign-off slacks
 exactly: partition +152.910 and +8.865 ps, engine +74.030 and +11.752 ps.
 
-13 References
-=============
+13 Release 2.0
+==============
+
+Release 2.0 is a new base layout of the release 1.1 function on every
+mask, with the IDCODE version at 4'h3 (IDCODE 32'h3504_6001, section 6).
+Pins, pin layers, outline, clocks, modes, port budgets and the stand-alone
+constraints are those of release 1.1; the layouts, netlists, parasitics
+and views are new and replace those of releases 1.0 and 1.1 in full.
+
+Each level holds spare gates for metal-only changes (Stirling-PFE
+Specification, section 15): 13 clusters of 16 cells in each partition and
+16 at the top, 1,920 spare cells in the engine, each cluster fourteen gates
+and two tie-low cells, with their inputs tied low on M1 to M3 and their
+outputs open. Their names begin with ``spare_c``. They carry no function,
+hold no flip-flop and are not on the scan chains, and their leakage counts
+in the power figures. A metal-only change on release 2.0 is made by the
+block owner as an ECO with its own sign-off; chip integration then takes
+the new views of the level or levels that it touched.
+
+@@TABLE@@
+
+The figures of the engine level come from sign-off's own extraction of the
+layout. The flat timing check reads the router's extraction, which gives
+the top's clock arrivals earlier than sign-off's: 3.5 to 10.0 ps, 6.5 ps
+on average over the top's 2,306 registers and 4.3 ps at the reference
+register ``u_spine.bc_data[346]``, on the release 2.0 layout (run S02,
+made by ``make clock-correlation``; run S01 gave 4.1 to 8.0 ps on a
+development layout). The cause is the extractor alone: the partition's
+timing views, the timer and the sessions agree with the flat netlists to
+0.2 ps. On sign-off's extraction the flat engine's sinks span 525.3 to
+593.5 ps (skew 68.2 ps), against 513.5 to 585.7 ps (72.2 ps) in the flat
+check, so the latest sink stands 1.5 ps inside the 595-ps insertion limit
+rather than the 5 ps that the specification keeps. Chip integration
+should take the engine-level figures, the hand-off parasitics (which are
+extracted as sign-off extracts them) and the reference register's arrival
+in the stand-alone constraints.
+
+14 References
+==============
 
 1. IEEE Standard for Test Access Port and Boundary-Scan Architecture,
    IEEE Std 1149.1.

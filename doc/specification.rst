@@ -488,6 +488,8 @@ Target                         Value      Applies to
 Insertion delay                595 ps     engine pin to every flop and macro,
                                           every mode
 Skew                           100 ps     whole engine
+Skew, design target            90 ps      whole engine, every corner and
+                                          mode, from release 2.0
 Setup uncertainty              33 ps      every clock
 Hold uncertainty               8 ps       every clock
 ============================== ========== =====================================
@@ -533,7 +535,32 @@ at SS for the extraction differences between the flow and sign-off. The
 flow aims 5 ps inside that range on the placement, where estimated wires
 read the branches about 15 ps late, and brings every port register into
 it on extracted wires after the first detailed route. The flat timing
-script checks the 5 ps margin beside the 595 ps target.
+script checks the 5 ps margin beside the 595 ps target. The router's own
+extraction, which the flow and the flat timing script read, gives the
+top's clock arrivals 3.5 to 10.0 ps earlier than sign-off's extraction of
+the same layout (runs S01 and S02). On sign-off's extraction the latest
+sink of release 2.0 stands at 593.5 ps, inside the 595-ps target but only
+1.5 ps below it; the margin of 5 ps is held on the router's extraction
+alone. Aiming the window lower by that difference did not settle (run
+E20), and the integration datasheet gives the figures on sign-off's
+extraction.
+
+9.4 Skew
+--------
+
+In release 1.0 the engine-wide skew was 96.6 ps, 3.4 ps inside the 100-ps
+limit (run E13). Its earliest sink was a lane register of
+``u_partition_5`` at 488.2 ps and its latest a port register at 584.8 ps.
+Two things set the minimum: the partition's own tree, left free of a skew
+bound, spread its registers over 56 ps, and the top's tree reached the
+partitions of the middle rows (1, 2, 5 and 6) 15 to 20 ps before those of
+the outer rows, which placed wires do not show. From release 2.0 the
+partition's tree is bounded to 20 ps of skew, and on global routes each
+partition clock pin that the clock reaches more than 6 ps before the
+latest gets a delay stage of its own, sized round by round, ahead of the
+hold repair. A leaf of other registers that comes later than the port
+registers' window gets a faster size on extracted wires. The design target
+is 90 ps at every corner and mode, which the flat timing check holds.
 
 10 Port Budgets
 ===============
@@ -652,6 +679,20 @@ floorplan check holds the routed utilization to 54% +/- 1 point, and judges
 a placed database by its used area grown by 5% (the growth from placement to
 routing was 4.2% in run P06 and 5.3% in run P07). The spine edge is one of
 the 88.6-um edges.
+
+Release 2.0 adds the spare cells of section 15 and repairs hold with 14 ps
+of margin instead of 10 ps. The routed partition of run R09 holds them as
+listed below.
+
+========================================= ========= ===================
+Item                                      um2       Share of 11,460 um2
+========================================= ========= ===================
+Standard cells, routed, spares aside      2,199     19.2%
+Spare cells, 13 clusters of 16            18        0.2%
+Taps                                      103       0.9%
+Macros                                    3,933     34.3%
+Total                                     6,253     54.6%
+========================================= ========= ===================
 
 All 611 partition pins lie on the spine edge: 530 broadcast, 1 credit, 34
 result, 10 memory-test, 34 scan and 2 clock and reset pins. This is one pin
@@ -796,13 +837,19 @@ Top             13,000            7,732 (E02)      26,000
 Engine          about 190,000     93,100           none
 =============== ================= ================ ================
 
+The synthesized counts hold no spare cell, since the flow adds the spares
+after placement (section 15.3). In release 2.0 (run R09) the routed
+partition holds 14,634 cells, 208 of them spares, and the routed top 18,701,
+256 of them spares, buffers, clock tree and scan included and fill and
+decap aside.
+
 The walker count W sets the partition's size. The header copies hold 16
 headers, and more than 16 walkers would need more header storage and more
 than 64 macros. W is therefore 12 to 16, and a partition that falls short of
 its estimate at W = 16 has its estimate corrected and is not padded.
 
-14 Release 1.1 ECO
-==================
+14 Error Cause
+==============
 
 14.1 Change
 -----------
@@ -818,151 +865,219 @@ because the node is malformed whatever path led to it. The lane decides
 the cause from the node alone (``compare_break``), and the walker table,
 which applies the step limit, takes the lane's rule as it stands.
 
-The change is visible to software, so the IDCODE version moves from 4'h1
+The change is visible to software, so the IDCODE version moved from 4'h1
 to 4'h2 (IEEE Std 1149.1, device identification register). Leaf verdicts,
-timing, ports and every other register are unchanged.
+timing, ports and every other register were unchanged. Release 2.0 keeps
+the function of release 1.1 and moves the version to 4'h3 (section 15.5).
 
-14.2 Patches
+14.2 Releases 1.0 and 1.1
+-------------------------
+
+Release 1.1 was made as an all-layer ECO on the routed release 1.0
+layouts, with the placement kept: three patches against the release 1.0
+sources, twelve cells added in each partition (an inverter and two AO21 a
+lane) and ten at the top (a NOR3, an AND5 and a NAND2 beside the TAP's
+state and instruction registers, a buffer and three repeaters up the spine,
+and an inverter, an AND2 and an OR2 beside IDCODE bits 28 and 29), each
+level signed off by a configuration of its own with a ``[frozen]`` table
+from the release 1.0 DEF. From release 2.0 on the change stands in the RTL,
+model and benches, and the patches, ECO stages and ECO configurations are
+retired from the head; commit fa58a6c keeps them, and ``make eco-signoff``
+there rebuilds release 1.1. The hand-written mutants of the error cause
+and the IDCODE version stay as mutants of the bench (``make
+cause-mutants``).
+
+15 Spare Cells and Revision Field
+=================================
+
+15.1 Purpose
 ------------
 
-The release 1.0 RTL, tests and scripts stay as they are, so that ``make
-signoff`` rebuilds the release 1.0 layouts. The change is a set of patches
-in ``eco/`` against release 1.0, listed below. ``make eco-tree`` applies
-them to a copy of the tree in ``build/eco/tree``, which is resynthesized
-for both levels and from which the own checks of the ECO run.
+Release 2.0 is a new base layout of the release 1.1 function, on every
+mask, that can take a late change in metal alone. Each level carries spare
+gates in clusters among its registers, and the IDCODE version comes from a
+revision field that a metal change can set. A metal-only change reuses
+these cells by rewiring on the routing layers, and the base layers
+(diffusion, gate, contacts and the cells' own M1) stay as released. The
+spares serve no function until such a change, and they are no padding:
+they are named, counted and checked as spares (sections 15.3 and 15.4),
+and the cell counts and utilization give them apart.
 
-=============================== =============================================
-Patch                           Content
-=============================== =============================================
-``01_rule_cause.patch``         cause codes in the package, the cause in each
-                                lane's ``step_rule[11:10]``, cause 0 named
-                                in the walker table
-``02_idcode_version.patch``     ``IDCODE_VERSION`` 4'h2 in the TAP and engine
-``03_model_bench.patch``        reference model and testbenches of release
-                                1.1
-=============================== =============================================
-
-14.3 Partition ECO
-------------------
-
-On an inner node each lane's ``step_rule[11:10]`` was 0, and on a leaf it
-holds the leaf's rule bits. The released input cone of each bit is
-therefore kept and ORed with the cause, which adds three cells a lane and
-twelve in all. The registers keep only QN, so the inverted outputs of
-``compare_leaf`` and ``compare_break`` are used.
-
-=================== ============ ============================================
-Cell (each lane)    Type         Function
-=================== ============ ============================================
-``_break``          INVx1        ``compare_break``
-``_cause_1``        AO21x1       bit 10 = released cone OR (inner AND break)
-``_cause_2``        AO21x1       bit 11 = released cone OR (inner AND NOT
-                                 break)
-=================== ============ ============================================
-
-14.4 Engine ECO
----------------
-
-The engine reads the ECO partition through its new abstract and timing
-views and places the partitions, pins and clock tree as released. In
-Capture-DR with IDCODE selected, bit 28 of the identification register
-must now load 0 and bit 29 must load 1, and both keep their released cones
-otherwise. The capture is decoded from the TAP's state register
-(Capture-DR, 4'b0011) and instruction register (IDCODE, 4'b0010). Those
-registers stand about 235 um down the spine from bits 28 and 29, so the
-decode (a NOR3, an AND5 and a NAND2) is placed beside them, and only its
-output runs up the spine. A buffer drives that wire, and three repeaters
-cut its 300 um into quarters, because the narrow wires of the spine are
-resistive and a single driver left a far-end slew of 1.0 ns against the
-0.32 ns limit. The wire is kept to M4 and M5, off the M6 and M7 of the
-``core_clk`` trunk, because on M7 beside the trunk it raised the flat
-insertion delay by 4.9 ps. Beside bits 28 and 29 an inverter, an AND2 and
-an OR2 make the change: ten cells in all.
-
-The release's own final report of the engine lists one pin over its slew
-limit in the flow's extraction (``rebuffer5787/A``), which sign-off passed
-at exactly its limit of 0.32 ns. The new wire passes its net and added
-0.1 ps. The ECO stage reads that report and gives the driver of each pin
-listed there the SLVT cell of the same footprint, which needs no new
-wiring: ``rebuffer868`` in the engine and no cell in the partition.
-
-14.5 Placement and Routing
+15.2 Expected Late Changes
 --------------------------
 
-The release layouts hold no spare cells, so the ECO adds new cells on
-every layer with the placement kept. The ECO stage of each level finds the
-registers by name, adds the cells and connects them, and places each new
-cell at the nearest run of fill and decap that is wide enough in the rows
-around its load. Only the fill under the new cells is removed, no logic
-cell moves, and the gaps are filled again. Nets that lost a pin lose their
-wire, and nets that gained one keep it and get a branch.
+The spare mix follows the changes that the units can be expected to take
+after masks are made, and what the release 1.1 change needed (section
+14). They are listed below.
 
-The router moves wires that are in its way. Left free at the top level, it
-rerouted about 1,300 nets along the spine for five new cells. During the ECO
-route every other routed net is therefore held as special wiring of its own
-shapes, which the router never moves, and gets its wire back unchanged
-afterwards. The whole layout is then checked again for routing violations,
-antennas and open wiring. The release's final stages extract the layouts,
-time every corner and write the netlists, GDS and views.
+=================== ============================== ===========================
+Unit                Expected change                Cells it needs
+=================== ============================== ===========================
+Lane                a verdict, rule or cause       inverter, AO21, AND2, OR2
+                    field decoded anew, as in
+                    release 1.1 (three cells)
+Walker table        a step or residency limit      NAND2, NOR2, XOR2, AOI22
+                    compared against another
+                    constant
+Result queue, merge a flag or a ready term gated   AND2, OR2, NAND2, inverter
+                    by one more condition
+Spine, dispatch     a late path or slow wire cut   buffers and repeaters
+                    by a repeater
+TAP, test control   a decode of the state and      NOR3, AND5, NAND2, AND2,
+                    instruction registers, as in   OR2, inverter, buffers
+                    release 1.1 (ten cells)
+IDCODE version      a new version                  revision field (15.5),
+                                                   no gate
+=================== ============================== ===========================
 
-14.6 Sign-off of the ECO
-------------------------
+15.3 Spare Gates
+----------------
 
-Each level has a configuration of its own for the ECO
-(``signoff/pfe_partition_eco.toml``, ``signoff/pfe_engine_eco.toml``),
-which includes the level's locked limits. Its synthesized netlist is the
-resynthesized patched RTL, so that equivalence proves the ECO netlist
-against the change, and its ``[frozen]`` table starts from the release 1.0
-DEF. The items kept are listed below, with the reason for each item left
-out.
+Every cluster holds the same fourteen gates and two tie-low cells, listed
+below. The cells are LVT, the primary threshold voltage.
 
-=============== ========================= ===================================
-Item            Partition                 Engine
-=============== ========================= ===================================
-ports           kept                      kept
-netlist         left out: gates added     kept outside the TAP's new cells,
-                                          bits 28 and 29 and ``rebuffer868``
-logic           left out: the change is   left out: the change is functional
-                functional
-placement       kept                      kept
-clock_tree      kept                      kept
-pins            kept                      kept
-pin_order       kept                      kept
-outline         kept                      kept
-base_layers     left out: no spare cells, left out: no spare cells, new
-                new cells on fill sites   cells on fill sites
-layers          left out: new wires on    left out: new wires on every layer
-                every layer
-=============== ========================= ===================================
+=============== ===== =====================================================
+Cell            Count Use
+=============== ===== =====================================================
+INVx1           2     inversions, as the release 1.1 change needed in each
+                      lane and in the TAP
+BUFx4           1     buffer on a new net
+BUFx6f          1     driver or repeater on a long new wire, the size that
+                      the release 1.1 change used up the spine
+NAND2x1         1     decode
+NOR2x1          1     decode
+AND2x2          1     gating of a flag
+OR2x2           1     merging of a flag
+AO21x1          2     a field bit that keeps its cone and ORs a new term,
+                      as in the release 1.1 lanes
+AOI22x1         1     a two-way select
+NOR3x1          1     a three-input decode, as in the release 1.1 TAP
+AND5x1          1     a wide decode, as in the release 1.1 TAP
+XOR2x1          1     a compare or a parity term
+TIELOx1         2     the tie-off of the gate inputs, one for each half
+                      of the cluster
+=============== ===== =====================================================
 
-The change's own targets are derived from the change, as below. A net
-counts as rerouted when it is new or gains or loses a pin.
+One cluster holds every gate of the release 1.1 lane change five times
+over, and the decode and the last three gates of its TAP change. A change
+that runs a wire far, as the release 1.1 TAP change did over 300 um of the
+spine, takes its repeaters from the clusters along the way.
 
-=============== ========== ======= ==========================================
-Figure          Partition  Engine  Derivation
-=============== ========== ======= ==========================================
-cells_added     12         10      sections 14.3 and 14.4
-cells_removed   0          0       fill aside, no cell is removed
-cells_moved     0          0       no placed cell moves
-cells_resized   0          1       the drivers of the pins over their slew
-                                   limit in the release's own final report
-nets_rerouted   28         20      partition: 3 new nets, 2 former register
-                                   inputs and 2 register outputs with a new
-                                   load, a lane; engine: 10 new, 2 former
-                                   inputs and 8 state and instruction outputs
-=============== ========== ======= ==========================================
+The count is set by the reach of section 15.4: each level gets as few
+clusters as keep every register within reach of a spare of each kind. The
+share is given against the cells after synthesis and against the routed
+cells (buffers, clock tree and scan included), as listed below.
 
-The added cells are combinational, so the scan chains and the committed
-chain order stay as released. ``make eco-signoff`` builds the release 1.0
-layouts from a clean checkout, applies the patches, runs the ECO stages,
-runs the sign-off command on both ECO configurations and the own checks on
-the ECO netlists: floorplan and scan targets, SLVT share, chain flush,
-four-state reset, flat timing with insertion and skew, the reference model,
-the faulty-macro test and March C- through the TAP on the ECO engine
-netlist. The stuck-cell location is not run again, because it depends on
-the chains alone.
+=============== ========= ========= =================== ===================
+Level           Clusters  Cells     Share of synthesis  Share of routed
+=============== ========= ========= =================== ===================
+Partition       13        208       2.0% of 10,666      1.4% of 14,634
+Top             16        256       3.3% of 7,723       1.4% of 18,701
+=============== ========= ========= =================== ===================
 
-15 References
+The top's registers lie along the spine and in the five header bands
+(section 11.2), 130 um long each, so that its reach needs more clusters
+for its cells than the partition's compact logic does. The engine holds
+8 x 208 + 256 = 1,920 spare cells. The routed counts include the clock
+tree, buffers, fill and decap aside. The synthesized netlist, whose cells
+section 13 and the sign-off cell count give, holds none of them, since the
+flow adds them after the first global placement; the routed counts and the
+utilization include them. The spares add 18 um2 to each partition, 0.16
+points of its utilization.
+
+No spare flip-flop is placed. The changes of section 15.2 are
+combinational, and a change that needs a new register needs all layers.
+A spare flip-flop would cost more than its place: it is a clock sink, so
+it adds load and skew to a tree held to 90 ps (section 9.1), and the tree
+builder can't take a sink that is kept from repair, so it could not be
+fixed in place as the gates are; stitched into a chain it would be one
+more cell of the committed chain order, and left out of the chains it
+would be a cell that the scan test can't reach.
+
+15.4 Placement, Tie-offs and Names
+----------------------------------
+
+The flow places the clusters after placement and its repair, in the gaps
+that the legal placement leaves, so that the registers stand where they
+stay. It first chooses the targets: at the top one beside the TAP's state
+and instruction registers and one beside the test controller; then, while
+a register lies beyond the reach radius (24 um in the partition, 36 um at
+the top) of every target, it takes the register farthest from all targets
+and puts the next target at the register near it that brings the most
+registers still out of reach within the radius. For each target it queries
+the rows and the sites that no placed cell, macro, partition, tap or
+placement blockage covers, and places the cluster in two halves of about
+2.6 um, each in the run of free sites nearest to the target, so that a
+cluster also fits beside the clock trunk's corridor on the spine. The
+spares are then fixed and kept from repair and resizing, and the later
+stages move the logic around them.
+
+The inputs of every spare gate are tied low by the tie cell of its half,
+which stands at the end of the same run, so that each tie net is a few
+microns long on M1 to M3 and a metal change can cut it. Outputs stay
+unconnected. Every spare instance and tie net has a name that begins with
+``spare_c`` and the cluster's number, followed by the cell
+(``spare_c03_and5``), so that a ``[frozen]`` table of a later change can
+except them by ``spare_c*``. (The merge's ``u_merge.spare_data`` register
+is a functional register and no spare.)
+
+The largest distance from any register to the nearest spare of each kind
+(Manhattan, between cell centres) is listed below. The floorplan check of
+the placed and the routed layout holds it, with the count and mix, the
+tie-offs, the open outputs, the fixed placement and the tie nets' layers.
+
+=============== ================ ================================ =========
+Level           Largest distance Register and kind (run R09)      Limit
+=============== ================ ================================ =========
+Partition       32.9 um          a lane's ``compare_match_next``  35 um
+                                 to the nearest XOR2
+Top             46.8 um          a scan-head lockup latch at the  50 um
+                                 south edge to the nearest XOR2
+=============== ================ ================================ =========
+
+The kit has no antenna rules, so the sign-off command judges no antenna on
+a long wire that a later change adds; such a change is checked for slew
+and for its timing like any other net. The spares' leakage counts in the
+power figures.
+
+15.5 Revision Field
+-------------------
+
+The four bits of the IDCODE version (IDCODE bits 31:28) come from the
+revision field ``u_tap.u_revision``. Each bit has a tie-high and a tie-low
+cell of its own, and the bit's net is wired to one of them. Synthesis keeps
+both cells and their nets, and the flow places each pair beside the
+capture gate of the identification register that reads the bit, and keeps
+the cells and the bit nets from repair. Release 2.0 wires the field to
+4'h3 (IDCODE 32'h3504_6001). The floorplan check of the routed engine
+reads the value back from the wiring (one driving tie cell a bit), holds it
+equal to the RTL's ``IDCODE_VERSION``, holds each pair within 10 um of its
+loads and the bit nets on M1 to M3.
+
+A metal revision moves the version by cutting each changed bit's net from
+its tie cell and wiring it to the other cell of the pair on M1 to M3. No
+gate is added. The four-state and equivalence checks see each bit as the
+constant of its tie cell, so the change comes with its RTL: the new
+``IDCODE_VERSION`` as a patch in ``eco/`` of that change, against which
+the equivalence check proves the new layout. The revision field stands in
+the engine alone, so a metal change in a partition also rewires the
+engine's field and is signed off at both levels.
+
+15.6 A Later Metal-Only Change
+------------------------------
+
+A later change on release 2.0 is an ECO with its patches in ``eco/`` and a
+sign-off configuration of its own for each level that it touches, with the
+same locked limits. Its ``[frozen]`` table keeps ports, placement,
+clock_tree, pins, pin_order, outline and base_layers (the same cells in the
+same places, fill too), except the ``spare_c*`` cells that it uses; it
+leaves out the metal layers that it rewires. Its own targets are zero
+cells added, removed, moved and resized, and the nets that it reroutes. A
+threshold-voltage swap, such as the SLVT cell of the same footprint that
+release 1.1 used for a slew, changes the base layers, so a slew fix in a
+metal-only change uses a spare buffer instead.
+
+16 References
 ==============
 
 1. IEEE Standard for Test Access Port and Boundary-Scan Architecture,
