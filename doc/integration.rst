@@ -655,7 +655,24 @@ in the power figures. A metal-only change on release 2.0 is made by the
 block owner as an ECO with its own sign-off; chip integration then takes
 the new views of the level or levels that it touched.
 
-@@TABLE@@
+The figures of release 2.0 are listed below against those of release 1.1.
+
+================================= ==================== ====================
+Figure                            Release 2.0, R09     Release 1.1, R06
+================================= ==================== ====================
+Setup slack at SS, partition      +158.9 ps            +152.9 ps
+Hold slack at FF, partition       +13.1 ps             +8.9 ps
+Setup slack at SS, engine         +89.2 ps             +74.0 ps
+Hold slack at FF, engine          +9.7 ps              +11.8 ps
+Insertion delay at SS (flat)      585.7 ps             584.8 ps
+Skew, engine-wide (flat)          72.2 ps              96.6 ps
+Port registers (flat)             569.7 to 585.7 ps    570.1 to 584.8 ps
+``core_clk`` mean latency, top    536.5 ps             525.3 ps
+Static drop, partition and top    0.171%, 1.65%        0.162%, 1.66%
+Power at the workload             183.2 mW, estimate   184.6 mW, estimate
+Spare cells, partition and top    208 and 256          none
+IDCODE                            32'h3504_6001        32'h2504_6001
+================================= ==================== ====================
 
 The figures of the engine level come from sign-off's own extraction of the
 layout. The flat timing check reads the router's extraction, which gives
