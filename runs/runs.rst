@@ -55,7 +55,32 @@ C01      ce57883    both           CI 26.6 min  --       --      --     --      
 C02      0905b56    both           CI 14.9 min  --       --      --     --       --    --       --
 R06      fa58a6c    both           release 1.1  +152.9   0       +8.9   0        0     2,244    r06_release_1_1.rst
 C03      2d4e450    both           CI 14.1 min  --       --      --     --       --    --       --
+P08      d8644e5+   pfe_partition  route        +180.4   0       +7.4   --       --    --       s01_spares_and_clock.rst
+E14      d8644e5+   pfe_engine     route        +76.1    0       +8.9   --       --    --       s01_spares_and_clock.rst
+P09      c9e3b02+   pfe_partition  route        +163.3   0       +10.8  --       --    --       s01_spares_and_clock.rst
+E15      c9e3b02+   pfe_engine     placement    --       --      --     --       --    --       s01_spares_and_clock.rst
+P10      c9e3b02+   pfe_partition  route        +135.5   0       +11.8  --       --    --       s01_spares_and_clock.rst
+P11      c9e3b02+   pfe_partition  route        +149.8   0       +13.4  --       --    --       s01_spares_and_clock.rst
+P12      55695e6    pfe_partition  route        +159.2   0       +11.9  --       --    --       s01_spares_and_clock.rst
+E16      55695e6    pfe_engine     route        --       --      +8.1   --       --    --       s01_spares_and_clock.rst
+E17      55695e6+   pfe_engine     route        --       --      --     --       --    --       s01_spares_and_clock.rst
+E18      55695e6+   pfe_engine     route        --       --      --     --       --    --       s01_spares_and_clock.rst
+E19      cda160f    pfe_engine     route        +83.5    0       +10.4  --       --    --       s01_spares_and_clock.rst
+E20      cda160f+   pfe_engine     route        --       --      --     --       --    --       s01_spares_and_clock.rst
+S01      8c40f6e    both           correlation  --       --      --     --       --    --       s01_spares_and_clock.rst
+C04      8c40f6e    both           CI 16.9 min  --       --      --     --       --    --       --
+R07      8c40f6e    both           release 2.0  --       --      --     --       --    --       r09_release_2_0.rst
+S02      8c40f6e    pfe_engine     correlation  --       --      --     --       --    --       r09_release_2_0.rst
+R08      755096c    both           release 2.0  --       --      --     --       --    --       r09_release_2_0.rst
+R09      74cca1f    both           release 2.0  +158.9   0       +13.1  0        0     2,246    r09_release_2_0.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
+
+Runs P08 to P12 and E14 to E20 developed release 2.0; a commit with a
+``+`` is the working tree on that commit, as the record says. Their slacks
+are the flow's own at the final stage (E14 and E19: the flat timing check
+at SS and FF). Run C04 is a CI dry run of the release 2.0 commit with four
+jobs and three jobs a lane, beside the release run R07, so its time is not
+one of an idle machine; all 11 steps passed.
 
 Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an
 empty HOME, on an otherwise idle machine, with the release 1.1 steps in.

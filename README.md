@@ -8,76 +8,139 @@ partitions (`pfe_partition`) of 16 walkers and eight SRAM macros each hold a
 full copy of the diagram; the top level (`pfe_engine`) carries intake,
 dispatch with credits, the broadcast spine, the result merge, an IEEE 1149.1
 TAP for the March C- memory test, and full scan in 16 chains. The design is
-built in ASAP7 and signed off at both levels. Release 1.1 adds the cause of
-an error verdict to the rule field and moves the IDCODE version to 4'h2, as
-an ECO on the signed-off release 1.0 layouts.
+built in ASAP7 and signed off at both levels. Release 2.0 is a new base
+layout of the release 1.1 function on every mask, ready for metal-only
+changes: both levels carry clusters of spare gates, the IDCODE version
+(4'h3) comes from a metal-programmable revision field, and the clock tree
+keeps the engine-wide skew well inside its limit.
 
-![Routed engine: eight partitions in two columns on either side of the spine](doc/images/pfe_engine.png)
+![Routed engine of release 2.0: eight partitions in two columns on either side of the spine, spare clusters marked yellow, the revision field red](doc/images/pfe_engine.png)
 
-The picture shows the routed engine of run R03 (commit 089f1f3), drawn by
-`make pictures`: the header pins on the west edge, the broadcast on M7 over
-the partitions' spine edges, and the verdict pins at the east column's
-middle channel. Release 1.1 keeps this layout and adds 22 cells to it.
+The picture shows the routed engine of release 2.0 (run R09, commit
+74cca1f), drawn by `make pictures`: the header pins on the west edge, the
+broadcast on M7 over the partitions' spine edges, and the verdict pins at
+the east column's middle channel. The top's 16 spare clusters are marked in
+yellow and the revision field beside the TAP's identification register in
+red; each partition holds 13 clusters more, which the picture does not
+mark.
 
 ## Targets and measured results
 
 Figures name the run (see `runs/runs.rst`) and the commit it was made from.
 Only a `SIGNOFF PASS` of the sign-off command at both levels signs the
-design off. Run R06 is the release run of release 1.1: `make eco-signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit fa58a6c with
-an empty HOME, which rebuilt the release 1.0 layouts (with R05's DEF
-checksums), applied the patches, ran the ECO stages, signed off both ECO
-configurations and ran the own checks on the ECO netlists. Run R05 is the
-release run of release 1.0 (commit 60b5c54). Nothing is left in
-`signoff/pending`.
+design off. Run R09 is the release run of release 2.0: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 74cca1f with
+an empty HOME, then the sign-off command with `--release` at both levels,
+`make handoff` and `make handoff-check` (record `runs/r09_release_2_0.rst`).
+Run R06 is the release run of release 1.1 (commit fa58a6c, `make
+eco-signoff`) and R05 that of release 1.0 (commit 60b5c54). Nothing is
+left in `signoff/pending`.
 
-| Target | Specification | Release 1.1, run R06, commit fa58a6c | Release 1.0, run R05, commit 60b5c54 | State |
+| Target | Specification | Release 2.0, run R09, commit 74cca1f | Release 1.1, run R06, commit fa58a6c | Release 1.0, run R05, commit 60b5c54 | State |
+|---|---|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` (record compared) | SIGNOFF PASS, 29 checks (frozen and goals among them); 30 with `--release` | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them); 30 with `--release` (record compared) | SIGNOFF PASS, 30 checks (frozen, goals and levels among them); 31 with `--release` | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
+| Spare cells | about 1 to 2% of each level's cells, every register within reach (specification, section 15) | partition 13 clusters, 208 cells (2.0% of 10,666 synthesized, 1.4% of 14,634 routed), largest distance 32.9 um (at most 35); top 16 clusters, 256 cells (3.3% of 7,723 synthesized, 1.4% of 18,701 routed), 46.8 um (at most 50); 1,920 in the engine | none | none | closed; the top's share is over 2%, for its reach |
+| Metal-programmable revision | IDCODE version from tie cells a metal change can rewire | 4'h3 read back from the wiring of `u_tap.u_revision`; March C- on the routed netlist reads 32'h3504_6001, and 32'h7504_6001 with bit 2 rewired | -- | -- | closed |
+| Error cause in the rule field | causes 0, 1 and 2 of the Interface Specification, section 4.3 | in the RTL; eight hand-written mutants of the cause and the version killed (`make cause-mutants`) | the ECO; seven hand-written mutants killed | rule = node address | closed |
+| ECO targets, partition and top | release 1.1 only | -- | 12, 0, 0, 0, 28 and 10, 0, 0, 1, 20 | -- | closed at release 1.1 |
+| Throughput, workload of 20-node paths | 1,000 packets per 1,000 cycles | 1,000 | 1,000 | 1,000 | closed |
+| Memory test through the TAP | at most 40,000 cycles | 3,897 cycles from Update-DR to done (bench); 6,568 cycles from the instruction scan to the read that shows done, IDCODE 32'h3504_6001 (`mbist-gate` on the routed engine netlist) | 3,897 and 6,568 cycles, IDCODE 32'h2504_6001 | 3,897 and 6,568 cycles, IDCODE 32'h1504_6001 | closed |
+| Setup at SS, hold at FF, every mode | no negative slack; partition hold at least +8.9 ps | partition +158.9 / +13.1 ps; top +89.2 / +9.7 ps | partition +152.9 / +8.9 ps; top +74.0 / +11.8 ps | partition +152.7 / +8.9 ps; top +74.6 / +11.8 ps | closed at each level |
+| Flat timing across the hierarchy | no negative slack | +82.8 ps at SS, +10.4 ps at FF | +65.2 ps at SS, +9.2 ps at FF | +65.2 ps at SS, +9.3 ps at FF | closed |
+| Insertion delay, engine pin to every flop and macro | at most 595 ps, kept 5 ps below | 585.7 ps (9.3 ps margin) | 584.8 ps (10.2 ps margin) | 584.8 ps (10.2 ps margin) | closed in the flow's extraction; 593.5 ps on sign-off's extraction (run S02), inside 595 ps but not 5 ps below it |
+| Skew, engine-wide | at most 100 ps; design target 90 ps from release 2.0 | 72.2 ps (earliest a lane register of `u_partition_7` at 513.5 ps) | 96.6 ps | 96.6 ps | closed |
+| Port registers' insertion (neighbours built to 595 ps) | 565 to 595 ps, aimed at 565 to 590 ps | 569.7 to 585.7 ps (1,096 registers; the 31 scan-port registers are counted and listed outside the window) | 570.1 to 584.8 ps | 570.1 to 584.8 ps | closed |
+| Flat against engine-level clock arrivals | cause found, fixed or stated | the router's extraction reads the top's arrivals 4.1 to 8.0 ps early (run S01), 3.5 to 10.0 ps (mean 6.5 ps) on the release layout (run S02); stated in the integration datasheet, section 13 | about 7.7 ps, cause not found | -- | stated, not fixed (run E20) |
+| Static drop per rail (3% at 1.25 x workload) | partition 0.4%, top 2.0% | 0.171%, 1.65% | 0.162%, 1.66% | 0.162%, 1.66% | closed |
+| Power at the workload | estimate | 183.2 mW (partition 21.2 mW) | 184.6 mW | 184.5 mW | estimate |
+| SLVT share | at most 28% | partition 0.4%, engine 1.0% | partition 0.1%, engine 0.7% | partition 0.1%, engine 0.7% | closed |
+| Partition outline | at most 11,750 um2, 54% routed utilization | 131.5 x 88.56 um, 11,645 um2, 54.6% with the spares | 54.5% | 54.5% | closed |
+| Engine outline | at most 119,500 um2 | 282.96 x 394.2 um, 111,543 um2 | the same | the same | closed |
+| Chain lengths | within 2% | 0.69% (1,447 to 1,457 flops); partition 0.61% (163 to 164) | 0.69%; partition 0.61% | the same | closed |
+| Chain integrity | flush of zeros, ones and a lone bit passes | 16 chains pass at both levels on the routed netlists, every cell in the order file's place | 16 chains pass at both levels | the same | closed |
+| Stuck-cell location | located to chain and position | partition 5 of 5 (chain 11 position 44 exact at stuck-at-0, one candidate of 6 at stuck-at-1); engine 15 of 17: the first cell of chain 15 (`u_spine.bc_data[492]`) is not told apart from the next two at either stuck value (no capture differs) | not run again | partition chain 11 position 44 exact; engine 14 of 14 exact | open at release 2.0: two misses (engine chain 15 position 0); closed at release 1.0 |
+| Four-state reset | no control output unknown after reset | known at both levels (synthesized netlists, revision bits as tie-cell constants) | known at both levels | known at both levels | closed |
+| Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 | engine 29 and 17, partition 29 and 19 | the same | closed |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | 100% and 100% | closed |
+| CI duration | near 20 minutes | 16.9 minutes, 11 steps in three lanes with four jobs, beside a release run (run C04, commit 8c40f6e) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | closed |
+| Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,666 and 7,723 after synthesis; 92,898 over all levels (the sign-off count of the synthesized netlists, which hold no spares); routed 14,634 and 18,701 with 208 and 256 spares | 10,666 and 7,723; 92,906 over all levels | 10,661 and 7,719; 92,862 | estimates corrected |
+
+`make signoff` of run R09 ended with status 2 on one own check: the
+stuck-cell location of the engine located 15 of its 17 cases, and missed
+both stuck values injected at the first cell of chain 15
+(`u_spine.bc_data[492]`), which no capture tells apart from the next two
+cells of that chain's head in the new chain order. The miss stays in the
+check and is open. Every other own check passed, and the sign-off command
+passed both levels, with `--release` too. Figures through the SRAM macros
+rest on their typical-only model and are estimates. The top's spares take 3.3% of its synthesized cells, over the
+usual 1 to 2%, because its registers spread along the spine and five
+header bands; the reach target sets the count (specification, section
+15.3).
+
+## Release 2.0
+
+Release 2.0 keeps the function of release 1.1 and moves the IDCODE
+version to 4'h3 (IDCODE 32'h3504_6001). The release 1.1 change, which was
+three patches on the release 1.0 layouts, now stands in the RTL, the model
+and the benches, and its hand-written mutants of the error cause and the
+version are mutants of the mainline bench (`make cause-mutants`). The
+patches, ECO stages, ECO configurations and their CI steps are retired at
+the head; commit fa58a6c keeps them.
+
+Each level carries spare gates for metal-only changes (Stirling-PFE
+Specification, section 15): clusters of fourteen gates (inverters, a
+buffer and a repeater, NAND2, NOR2, AND2, OR2, AO21, AOI22, NOR3, AND5,
+XOR2) and two tie-low cells, placed by `flow/lib/spares.tcl` in the gaps
+of the legal placement where they reach every register. The partition
+holds 13 clusters (208 cells) and the top 16 (256 cells), 1,920 spare cells
+in the engine; their inputs are tied on M1 to M3, their outputs open, and
+their names begin with `spare_c`. No spare flip-flop is placed. The IDCODE
+version bits come from `u_tap.u_revision`, a tie-high and a tie-low cell
+for each bit beside the capture gate that reads it, so that a metal
+revision moves the version by rewiring. The floorplan and scan check holds
+the spare count, mix, tie-offs, layers and reach, and reads the version
+back from the wiring; March C- through the TAP on the routed netlist reads
+IDCODE 32'h3504_6001 and, with one revision bit rewired, 32'h7504_6001.
+
+The engine-wide skew, 96.6 ps in release 1.0, is now held to a design
+target of 90 ps: the partition's tree is bounded to 20 ps of skew, the
+partitions' clock pins are aligned on global routes, and late leaves are
+resized on extracted wires (specification, section 9.4). The flat timing
+check reads the router's extraction, which gives the top's clock arrivals
+4.1 to 8.0 ps earlier than sign-off's extraction (run S01,
+`make clock-correlation`); the integration datasheet, section 13, gives
+the figures. A plan review of the spare cells and the revision field is
+section 4 of `doc/design_review.rst`, and the development runs are in
+`runs/s01_spares_and_clock.rst`.
+
+## Earlier Releases
+
+Each signed-off release is rebuilt from its own commit in a fresh clone,
+with the tools of `tools/README.rst`, as listed below. Their figures and
+runs stay in the table above and in `runs/runs.rst`.
+
+| Release | Commit | Rebuilt by | Run | Record |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and goals among them); 30 with `--release` (record compared) | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, goals and levels among them); 31 with `--release` (record compared) | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
-| ECO targets, partition | cells added 12, removed 0, moved 0, resized 0, nets rerouted 28 | 12, 0, 0, 0, 28 | -- | closed |
-| ECO targets, top | cells added 10, removed 0, moved 0, resized 1, nets rerouted 20 | 10, 0, 0, 1, 20 | -- | closed |
-| Error cause in the rule field | causes 0, 1 and 2 of the Interface Specification, section 4.3 | every run of the bench checks the 12-bit rule against the model; seven hand-written mutants that swap or drop a cause or keep the old version are killed | rule = node address | closed |
-| Throughput, workload of 20-node paths | 1,000 packets per 1,000 cycles | 1,000 | 1,000 | closed |
-| Memory test through the TAP | at most 40,000 cycles | 3,897 cycles from Update-DR to done (bench); 6,568 cycles from the instruction scan to the read that shows done, IDCODE 32'h2504_6001 (`mbist-gate` on the ECO engine netlist) | 3,897 and 6,568 cycles, IDCODE 32'h1504_6001 | closed |
-| Setup at SS, hold at FF, every mode | no negative slack | partition +152.9 / +8.9 ps; top +74.0 / +11.8 ps | partition +152.7 / +8.9 ps; top +74.6 / +11.8 ps | closed at each level |
-| Flat timing across the hierarchy | no negative slack | +65.2 ps at SS, +9.2 ps at FF | +65.2 ps at SS, +9.3 ps at FF | closed |
-| Insertion delay, engine pin to every flop and macro | at most 595 ps, kept 5 ps below | 584.8 ps (10.2 ps margin) | 584.8 ps (10.2 ps margin) | closed |
-| Skew, engine-wide | at most 100 ps | 96.6 ps | 96.6 ps | closed, thin |
-| Port registers' insertion (neighbours built to 595 ps) | 565 to 595 ps, aimed at 565 to 590 ps | 570.1 to 584.8 ps (1,096 registers; the 31 scan-port registers are counted and listed outside the window) | 570.1 to 584.8 ps (1,096 registers) | closed |
-| Static drop per rail (3% at 1.25 x workload) | partition 0.4%, top 2.0% | 0.162%, 1.66% | 0.162%, 1.66% | closed |
-| SLVT share | at most 28% | partition 0.1%, engine 0.7% | partition 0.1%, engine 0.7% | closed |
-| Partition outline | at most 11,750 um2, 54% routed utilization | 131.5 x 88.56 um, 11,645 um2, 54.5% | the same | closed |
-| Engine outline | at most 119,500 um2 | 282.96 x 394.2 um, 111,543 um2 | the same | closed |
-| Channels, spine and margins | at most 10 um | 9.99 um widest | the same | closed |
-| Chain lengths | within 2% | 0.69% (1,447 to 1,457 flops); partition 0.61% | the same | closed |
-| Chain integrity | flush of zeros, ones and a lone bit passes | 16 chains pass at both levels on the ECO netlists, every cell in the order file's place | the same on the release netlists | closed |
-| Stuck-cell location | located to chain and position | not run again: the ECO keeps the chains and their order | partition chain 11 position 44 exact at both values; engine 14 of 14 exact | closed at release 1.0 |
-| Four-state reset | no control output unknown after reset | known at both levels, on the resynthesized and the routed ECO netlists (scan_out a data output on the routed ones) | known at both levels (synthesized netlists) | closed |
-| Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 | engine 29 and 17, partition 29 and 19 | closed |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | closed |
-| CI duration | near 20 minutes | 14.9 minutes on an idle machine, 14 steps in three lanes (run C02, commit 0905b56) | about 20 minutes | closed |
-| Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,666 and 7,723 after resynthesis; 92,906 over all levels (the sign-off count of the synthesized netlists); the ECO adds 12 cells a partition and 10 at the top to the routed release 1.0 layouts | 10,661 and 7,719 after synthesis; 92,862 over all levels (the same count) | estimates corrected |
+| 1.0 | 60b5c54 | `make signoff` | R05 | `runs/r05_release.rst` |
+| 1.1 | fa58a6c | `make eco-signoff`: the release 1.0 layouts, the patches of `eco/`, the ECO stages and both ECO sign-off configurations | R06 | `runs/r06_release_1_1.rst` |
+| 2.0 | 74cca1f | `make signoff` | R09 | `runs/r09_release_2_0.rst` |
 
-The engine's skew is within its target by only 3.4 ps, and hold at FF by
-8.9 ps in the partition. Figures through the SRAM macros rest on their
-typical-only model and are estimates.
-
-## Release 1.1
+### Release 1.1 (commit fa58a6c)
 
 Release 1.1 gives each error verdict its cause in rule bits 11:10: 0 for a
 walk with no valid diagram, 1 for an inner node that breaks the word rule
 and 2 for the 1,024-step limit. Where the 1,024th node read also breaks the
 word rule, cause 1 wins, because the node is malformed whatever path led to
-it. The IDCODE version moves from 4'h1 to 4'h2. The release 1.0 RTL,
-tests and layout scripts are unchanged, and `make signoff` still rebuilds
-release 1.0 (run R06 rebuilt its layouts with R05's DEF checksums,
+it. The IDCODE version moves from 4'h1 to 4'h2. At commit fa58a6c the
+release 1.0 RTL, tests and layout scripts are unchanged, and `make
+signoff` there still rebuilds release 1.0 (run R06 rebuilt its layouts with R05's DEF checksums,
 partition 7d93bc7ea9bd1c3e829826c99a399462, engine
 cae7e8d07f64705799994693a1f87f78).
 
-The change is three patches in `eco/` (RTL, then the reference model and
-benches), applied to a copy of the tree in `build/eco/tree` and
-resynthesized. The ECO stages in `flow/eco/` start from the routed release
+The change is three patches in `eco/` of that commit (RTL, then the
+reference model and benches), applied to a copy of the tree in
+`build/eco/tree` and resynthesized. The ECO stages in `flow/eco/` start from the routed release
 1.0 databases, find the lanes' rule registers and the TAP's identification
 capture by name, add the gates beside them on sites of removed fill, route
 only the changed nets while every other wire is held as it is, and then
@@ -90,6 +153,8 @@ locked limits, a `[frozen]` table that starts from the release 1.0 DEF, and
 the change's own targets derived from the change (Stirling-PFE
 Specification, section 14). Record `runs/x01_eco_development.rst` gives the
 decisions, and `runs/r06_release_1_1.rst` the release run.
+
+The commands below exist at commit fa58a6c.
 
 | Command | Result |
 |---|---|
@@ -114,7 +179,7 @@ with `--release` passed both ECO configurations in the same clone (30 and
 `make signoff` of release 1.0 was not repeated (its layouts were), and the
 stuck-cell location was not rerun (see the table).
 
-## Release 1.0
+### Release 1.0 (commit 60b5c54)
 
 Release 1.0 is commit 60b5c54, built and signed off by run R05 (record
 `runs/r05_release.rst`). `make signoff` passed in one piece from the
@@ -146,10 +211,12 @@ the installed tools. `build/` holds all results and is never committed.
 | `make check-floorplan-partition`, `make check-floorplan-engine` | floorplan and scan targets |
 | `make scan-sim-partition`, `make scan-sim-engine`, `make scan-check-selftest` | chain flush and order load at 100 MHz, and the flush check's bad inputs |
 | `make scan-locate-partition`, `make scan-locate-engine` | stuck-cell location at both stuck values, with SAT-searched and walk loads where candidates stay, and the check's bad inputs (needs Yosys, ABC and z3) |
-| `make mbist-gate` | March C- through the TAP on the routed engine netlist, clean and with a stuck node bank |
+| `make mbist-gate` | March C- through the TAP on the routed engine netlist, clean, with a stuck node bank, and with a revision bit rewired |
 | `make xcheck-partition`, `make xcheck-engine` | four-state reset check |
 | `make model-test`, `make mbist-fault` | reference model test and faulty-macro memory test |
-| `make eco-signoff` | release 1.1: see the section above |
+| `make cause-mutants` | the hand-written mutants of the error cause and the IDCODE version against the bench, and a comment-only bad input |
+| `make clock-correlation` | the table of engine clock arrivals at the engine level of sign-off against the flat check, one change at a time (about ten minutes) |
+| `make pictures` | the README picture of the routed engine, spare clusters and revision field marked |
 
 The tools that each step needs, with their versions, are listed in
 `tools/README.rst`. Sign-off is the machine's `signoff` command, configured
