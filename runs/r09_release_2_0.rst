@@ -106,6 +106,17 @@ between a stuck cell at positions 0, 1 or 2. The check stays as it is and
 the miss is open; a better test (loads that separate these cells) was not
 written in this run.
 
+Hand-off
+--------
+
+``make handoff`` then wrote the 34 views of both levels with a manifest
+that names release 2.0 and commit 74cca1f (the tree differs from it in
+``runs/signoff.csv`` alone, renewed by the run) and finds both GDS equal to
+the ones judged. ``make handoff-check`` passed in a fresh timer: the engine
+at the sign-off slacks exactly (+89.172 ps and +9.696 ps), the partition
+within 0.8 ps (+158.137 against +158.863 ps at SS, +12.708 against
++13.055 ps at FF), inside the 5-ps tolerance.
+
 4 Release 2.0 Against Release 1.1
 =================================
 

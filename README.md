@@ -72,7 +72,10 @@ both stuck values injected at the first cell of chain 15
 (`u_spine.bc_data[492]`), which no capture tells apart from the next two
 cells of that chain's head in the new chain order. The miss stays in the
 check and is open. Every other own check passed, and the sign-off command
-passed both levels, with `--release` too. Figures through the SRAM macros
+passed both levels, with `--release` too. `make handoff` wrote the views
+with a manifest naming release 2.0, and `make handoff-check` gave the
+engine's sign-off slacks exactly and the partition's within 0.8 ps.
+Figures through the SRAM macros
 rest on their typical-only model and are estimates. The top's spares take 3.3% of its synthesized cells, over the
 usual 1 to 2%, because its registers spread along the spine and five
 header bands; the reach target sets the count (specification, section
