@@ -4,7 +4,7 @@
 #
 # tclsh scan_check.tcl -map CHAIN_MAP -trace TRACE ?-period NS?
 #                      ?-diagnosis FILE?
-#                      ?-reference GOOD_TRACE -fault CHAIN:POSITION:VALUE ?-range FILE??
+#                      ?-reference GOOD_TRACE -fault CHAIN:POSITION:VALUE ?-range FILE ?-range-limit N???
 #                      ?-candidates "POSITION:TRACE ..." -fault CHAIN:POSITION:VALUE ?-staying FILE??
 
 array set option {
@@ -18,6 +18,7 @@ array set option {
   -candidates ""
   -staying   ""
   -balance   0.02
+  -range-limit 64
 }
 foreach {name value} $argv {
   if {![info exists option($name)]} {
@@ -347,7 +348,9 @@ if {$option(-reference) eq ""} {
 # stuck cell can capture differently, and the first step that differs from
 # the fault-free unload bounds the distance from above. The cell is located
 # where both bounds meet. A cell that holds its value in every capture
-# leaves a range, and the run fails, as it does without any difference.
+# leaves a range, and the run fails unless the caller compares candidates
+# (-range); without any difference, only a range of at most -range-limit
+# cells is handed on.
 set reference [read_trace $option(-reference)]
 if {[llength $reference] != [llength $rows]} {
   result 0 "trace lengths differ: [llength $rows] and [llength $reference] steps"
@@ -389,8 +392,21 @@ puts "      constant tail from unload step $nearest, first difference at step\
 lassign [split $option(-fault) :] fault_chain fault_position fault_value
 set injected "injected chain $fault_chain position $fault_position stuck at $fault_value"
 if {$distance eq ""} {
-  result 0 "chain $chain: stuck cell between positions 0 and [expr {$last - $nearest}],\
-no capture differs; $injected"
+  # No capture differs where the stuck cell captured its stuck value in
+  # every load, as a register that takes its value from a register of the
+  # same chain can. The constant tail still bounds the cell from below:
+  # with -range, a short range goes on to the candidate runs, whose longer
+  # loads of several captures each let such a register change.
+  set high [expr {$last - $nearest}]
+  set text "chain $chain: stuck cell between positions 0 and $high, no capture differs; $injected"
+  if {$option(-range) ne "" && $high + 1 <= $option(-range-limit)} {
+    set channel [open $option(-range) w]
+    puts $channel "$chain 0 $high $level $last"
+    close $channel
+    puts "RANGE $text"
+    exit 2
+  }
+  result 0 $text
   finish
 }
 if {$distance < $nearest} {

@@ -358,11 +358,11 @@ done
 # The check must refuse the first located run when its reference is the
 # faulty trace itself, and when the injected cell is said to lie on the
 # next chain.
-# bad_input WHAT REFERENCE FAULT
+# bad_input WHAT REFERENCE FAULT ?OPTION...?
 bad_input() {
   local log=$out/bad_input.log status
   tclsh tests/scan/scan_check.tcl -map "$first_run/chain_map.txt" -trace "$first_run/diagnosis.txt" \
-    -reference "$2" -fault "$3" > "$log" 2>&1
+    -reference "$2" -fault "$3" "${@:4}" > "$log" 2>&1
   status=$?
   if [ "$status" -eq 1 ] && grep -q '^FAIL' "$log"; then
     echo "PASS  bad input, $1, refused: $(grep '^FAIL' "$log" | head -1 | cut -c7-)"
@@ -387,6 +387,20 @@ if [ "$selftest" -eq 1 ]; then
     bad_input "reference from the faulty run" "$first_run/diagnosis.txt" "$injected"
     bad_input "wrong chain" "$(cat "$first_run/reference.path")" \
       "$(( (chain + 1) % (last_chain + 1) )):$position:$value"
+    # Where no capture differs, only a range within the limit goes on to
+    # the candidates: the faulty trace as its own reference, with a limit
+    # of one cell, must be refused and write no range.
+    if [ "$position" -gt 0 ]; then
+      rm -f "$out/bad_range.txt"
+      bad_input "no capture differs, range over the limit" "$first_run/diagnosis.txt" "$injected" \
+        -range "$out/bad_range.txt" -range-limit 1
+      if [ -e "$out/bad_range.txt" ]; then
+        echo "FAIL  bad input, range over the limit, written to $out/bad_range.txt"
+        tally 1
+      fi
+    else
+      echo "NOTE  the first located run is at position 0, so the range limit's bad input was not run"
+    fi
   fi
 
   # The candidate comparison must refuse a list from which the injected
