@@ -677,15 +677,18 @@ IDCODE                            32'h3504_6001        32'h2504_6001
 The figures of the engine level come from sign-off's own extraction of the
 layout. The flat timing check reads the router's extraction, which gives
 the top's clock arrivals earlier than sign-off's: 3.5 to 10.0 ps, 6.5 ps
-on average over the top's 2,306 registers and 4.3 ps at the reference
-register ``u_spine.bc_data[346]``, on the release 2.0 layout (run S02,
-made by ``make clock-correlation``; run S01 gave 4.1 to 8.0 ps on a
-development layout). The cause is the extractor alone: the partition's
-timing views, the timer and the sessions agree with the flat netlists to
-0.2 ps. On sign-off's extraction the flat engine's sinks span 525.3 to
-593.5 ps (skew 68.2 ps), against 513.5 to 585.7 ps (72.2 ps) in the flat
-check, so the latest sink stands 1.5 ps inside the 595-ps insertion limit
-rather than the 5 ps that the specification keeps. Chip integration
+on average over the top's 2,306 registers and 4.2 ps at the reference
+register ``u_spine.bc_data[346]``, on the release 2.0 layout (run S03,
+made by ``make clock-correlation``; run S02 gave the same figures on the
+layout of run R07, and run S01 4.1 to 8.0 ps on a development layout).
+The cause is the extractor alone: the partition's timing views, the timer
+and the sessions agree with the flat netlists to 0.2 ps, and the router's
+extractor reads 5.3% more capacitance in all and 10.9% more on the clock
+nets than sign-off's, whatever the flow sets (run S04). On sign-off's
+extraction the flat engine's sinks span 525.3 to 593.5 ps (skew 68.2 ps),
+against 513.5 to 585.7 ps (72.2 ps) in the flat check, so the latest sink
+stands 1.5 ps inside the 595-ps insertion limit rather than the 5 ps that
+the specification keeps. Chip integration
 should take the engine-level figures, the hand-off parasitics (which are
 extracted as sign-off extracts them) and the reference register's arrival
 in the stand-alone constraints.

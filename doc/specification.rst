@@ -435,7 +435,13 @@ a lower bound on the cell's distance from ``scan_out``, and the first bit
 that differs from the fault-free unload gives an upper bound. The cell is
 located when the two bounds meet. A cell whose register keeps its value in
 every capture (an enable held low, as in the walker table) is bounded only
-to a range of positions. Macro outputs are taken as unknown in the
+to a range of positions. A cell that captures its stuck value in every
+capture gives no difference at all, and the lower bound alone leaves the
+range from the chain's first cell; such a range goes on as the others do
+where it spans at most 64 cells, and is a miss where it spans more. The
+spine's broadcast registers at the head of chain 15 are of that kind: each
+is loaded from a header register on the same chain at the same parity, so
+that one capture after the diagnosis load repeats the value it holds. Macro outputs are taken as unknown in the
 bounding captures, as in pattern generation, because no load sets the
 macros' rows. Each cell of such a
 range is then taken in turn as the stuck cell of a simulated netlist, and
@@ -538,12 +544,15 @@ it on extracted wires after the first detailed route. The flat timing
 script checks the 5 ps margin beside the 595 ps target. The router's own
 extraction, which the flow and the flat timing script read, gives the
 top's clock arrivals 3.5 to 10.0 ps earlier than sign-off's extraction of
-the same layout (runs S01 and S02). On sign-off's extraction the latest
-sink of release 2.0 stands at 593.5 ps, inside the 595-ps target but only
-1.5 ps below it; the margin of 5 ps is held on the router's extraction
-alone. Aiming the window lower by that difference did not settle (run
-E20), and the integration datasheet gives the figures on sign-off's
-extraction.
+the same layout (runs S01, S02 and S03). The router's extractor reads
+5.3% more capacitance in all and 10.9% more on the clock nets than
+sign-off's, and no setting of the flow changes that (run S04). On
+sign-off's extraction the latest sink of release 2.0 stands at 593.5 ps,
+inside the 595-ps target but 3.5 ps over the 590 ps aimed at; the margin
+of 5 ps is held on the router's extraction alone. Aiming the window lower
+by that difference (run E20), and running the rounds on sign-off's
+extraction (run E21), did not settle, and the integration datasheet gives
+the figures on sign-off's extraction.
 
 9.4 Skew
 --------
