@@ -73,6 +73,12 @@ R07      8c40f6e    both           release 2.0  --       --      --     --      
 S02      8c40f6e    pfe_engine     correlation  --       --      --     --       --    --       r09_release_2_0.rst
 R08      755096c    both           release 2.0  --       --      --     --       --    --       r09_release_2_0.rst
 R09      74cca1f    both           release 2.0  +158.9   0       +13.1  0        0     2,246    r09_release_2_0.rst
+S03      74cca1f    pfe_engine     correlation  --       --      --     --       --    --       r10_release_2_0.rst
+S04      74cca1f    pfe_engine     extraction   --       --      --     --       --    --       r10_release_2_0.rst
+S05      6e38cca    pfe_engine     diagnosis    --       --      --     --       --    --       r10_release_2_0.rst
+E21      6e38cca+   pfe_engine     route        --       --      --     --       --    --       r10_release_2_0.rst
+C05      6e38cca    both           CI 18.0 min  --       --      --     --       --    --       --
+R10      6e38cca    both           release 2.0  +158.9   0       +13.1  0        0     2,246    r10_release_2_0.rst
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
 
 Runs P08 to P12 and E14 to E20 developed release 2.0; a commit with a
@@ -80,7 +86,11 @@ Runs P08 to P12 and E14 to E20 developed release 2.0; a commit with a
 are the flow's own at the final stage (E14 and E19: the flat timing check
 at SS and FF). Run C04 is a CI dry run of the release 2.0 commit with four
 jobs and three jobs a lane, beside the release run R07, so its time is not
-one of an idle machine; all 11 steps passed.
+one of an idle machine; all 11 steps passed. Run C05 is the same for
+commit 6e38cca, beside the release run R10. Run R10 repeats the layouts
+of run R09 and is the release run of release 2.0; run E21 is a working
+tree on commit 6e38cca (``runs/e21_signoff_extraction.patch``) and was
+stopped unsettled.
 
 Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an
 empty HOME, on an otherwise idle machine, with the release 1.1 steps in.

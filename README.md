@@ -17,9 +17,9 @@ keeps the engine-wide skew well inside its limit.
 ![Routed engine of release 2.0: eight partitions in two columns on either side of the spine, spare clusters marked yellow, the revision field red](doc/images/pfe_engine.png)
 
 The picture shows the routed engine of release 2.0 (run R09, commit
-74cca1f), drawn by `make pictures`: the header pins on the west edge, the
-broadcast on M7 over the partitions' spine edges, and the verdict pins at
-the east column's middle channel. The top's 16 spare clusters are marked in
+74cca1f, whose layouts run R10 made again), drawn by `make pictures`: the
+header pins on the west edge, the broadcast on M7 over the partitions'
+spine edges, and the verdict pins at the east column's middle channel. The top's 16 spare clusters are marked in
 yellow and the revision field beside the TAP's identification register in
 red; each partition holds 13 clusters more, which the picture does not
 mark.
@@ -28,15 +28,18 @@ mark.
 
 Figures name the run (see `runs/runs.rst`) and the commit it was made from.
 Only a `SIGNOFF PASS` of the sign-off command at both levels signs the
-design off. Run R09 is the release run of release 2.0: `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 74cca1f with
+design off. Run R10 is the release run of release 2.0: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6e38cca with
 an empty HOME, then the sign-off command with `--release` at both levels,
-`make handoff` and `make handoff-check` (record `runs/r09_release_2_0.rst`).
+`make handoff` and `make handoff-check` (record `runs/r10_release_2_0.rst`).
+It repeats the layouts of the first release run R09 (commit 74cca1f,
+record `runs/r09_release_2_0.rst`) with equal DEF, and GDS equal but for
+their dates; commit 6e38cca changes the stuck-cell location check alone.
 Run R06 is the release run of release 1.1 (commit fa58a6c, `make
 eco-signoff`) and R05 that of release 1.0 (commit 60b5c54). Nothing is
 left in `signoff/pending`.
 
-| Target | Specification | Release 2.0, run R09, commit 74cca1f | Release 1.1, run R06, commit fa58a6c | Release 1.0, run R05, commit 60b5c54 | State |
+| Target | Specification | Release 2.0, run R10, commit 6e38cca | Release 1.1, run R06, commit fa58a6c | Release 1.0, run R05, commit 60b5c54 | State |
 |---|---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` (record compared) | SIGNOFF PASS, 29 checks (frozen and goals among them); 30 with `--release` | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them); 30 with `--release` (record compared) | SIGNOFF PASS, 30 checks (frozen, goals and levels among them); 31 with `--release` | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
@@ -48,10 +51,10 @@ left in `signoff/pending`.
 | Memory test through the TAP | at most 40,000 cycles | 3,897 cycles from Update-DR to done (bench); 6,568 cycles from the instruction scan to the read that shows done, IDCODE 32'h3504_6001 (`mbist-gate` on the routed engine netlist) | 3,897 and 6,568 cycles, IDCODE 32'h2504_6001 | 3,897 and 6,568 cycles, IDCODE 32'h1504_6001 | closed |
 | Setup at SS, hold at FF, every mode | no negative slack; partition hold at least +8.9 ps | partition +158.9 / +13.1 ps; top +89.2 / +9.7 ps | partition +152.9 / +8.9 ps; top +74.0 / +11.8 ps | partition +152.7 / +8.9 ps; top +74.6 / +11.8 ps | closed at each level |
 | Flat timing across the hierarchy | no negative slack | +82.8 ps at SS, +10.4 ps at FF | +65.2 ps at SS, +9.2 ps at FF | +65.2 ps at SS, +9.3 ps at FF | closed |
-| Insertion delay, engine pin to every flop and macro | at most 595 ps, kept 5 ps below | 585.7 ps (9.3 ps margin) | 584.8 ps (10.2 ps margin) | 584.8 ps (10.2 ps margin) | closed in the flow's extraction; 593.5 ps on sign-off's extraction (run S02), inside 595 ps but not 5 ps below it |
+| Insertion delay, engine pin to every flop and macro | at most 595 ps, kept 5 ps below | 585.7 ps (9.3 ps margin) | 584.8 ps (10.2 ps margin) | 584.8 ps (10.2 ps margin) | closed on the router's extraction, which the flow and the flat check read; open on sign-off's extraction: 593.5 ps (runs S02 and S03), inside 595 ps but 3.5 ps over the 590 ps aimed at (rounds on sign-off's extraction did not settle, run E21) |
 | Skew, engine-wide | at most 100 ps; design target 90 ps from release 2.0 | 72.2 ps (earliest a lane register of `u_partition_7` at 513.5 ps) | 96.6 ps | 96.6 ps | closed |
 | Port registers' insertion (neighbours built to 595 ps) | 565 to 595 ps, aimed at 565 to 590 ps | 569.7 to 585.7 ps (1,096 registers; the 31 scan-port registers are counted and listed outside the window) | 570.1 to 584.8 ps | 570.1 to 584.8 ps | closed |
-| Flat against engine-level clock arrivals | cause found, fixed or stated | the router's extraction reads the top's arrivals 4.1 to 8.0 ps early (run S01), 3.5 to 10.0 ps (mean 6.5 ps) on the release layout (run S02); stated in the integration datasheet, section 13 | about 7.7 ps, cause not found | -- | stated, not fixed (run E20) |
+| Flat against engine-level clock arrivals | cause found, fixed or stated | the router's extraction reads the top's arrivals 4.1 to 8.0 ps early (run S01), 3.5 to 10.0 ps (mean 6.5 ps) on the release layout (runs S02 and S03); its extractor reads 5.3% more capacitance than sign-off's whatever the flow sets (run S04); stated in the integration datasheet, section 13 | about 7.7 ps, cause not found | -- | stated, not fixed (run E20) |
 | Static drop per rail (3% at 1.25 x workload) | partition 0.4%, top 2.0% | 0.171%, 1.65% | 0.162%, 1.66% | 0.162%, 1.66% | closed |
 | Power at the workload | estimate | 183.2 mW (partition 21.2 mW) | 184.6 mW | 184.5 mW | estimate |
 | SLVT share | at most 28% | partition 0.4%, engine 1.0% | partition 0.1%, engine 0.7% | partition 0.1%, engine 0.7% | closed |
@@ -59,22 +62,25 @@ left in `signoff/pending`.
 | Engine outline | at most 119,500 um2 | 282.96 x 394.2 um, 111,543 um2 | the same | the same | closed |
 | Chain lengths | within 2% | 0.69% (1,447 to 1,457 flops); partition 0.61% (163 to 164) | 0.69%; partition 0.61% | the same | closed |
 | Chain integrity | flush of zeros, ones and a lone bit passes | 16 chains pass at both levels on the routed netlists, every cell in the order file's place | 16 chains pass at both levels | the same | closed |
-| Stuck-cell location | located to chain and position | partition 5 of 5 (chain 11 position 44 exact at stuck-at-0, one candidate of 6 at stuck-at-1); engine 15 of 17: the first cell of chain 15 (`u_spine.bc_data[492]`) is not told apart from the next two at either stuck value (no capture differs) | not run again | partition chain 11 position 44 exact; engine 14 of 14 exact | open at release 2.0: two misses (engine chain 15 position 0); closed at release 1.0 |
+| Stuck-cell location | located to chain and position | partition 6 of 6 (chain 11 position 44 exact at stuck-at-0, one candidate of 6 at stuck-at-1, four bad inputs refused); engine 18 of 18: all 14 cases located, the first cell of chain 15 (`u_spine.bc_data[492]`) at both stuck values one candidate of 3 (no capture differs after one capture; the candidate runs tell it apart), four bad inputs refused; run R09 missed that cell (15 of 17) | not run again | partition chain 11 position 44 exact; engine 14 of 14 exact | closed |
 | Four-state reset | no control output unknown after reset | known at both levels (synthesized netlists, revision bits as tie-cell constants) | known at both levels | known at both levels | closed |
 | Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 | engine 29 and 17, partition 29 and 19 | the same | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | 100% and 100% | closed |
-| CI duration | near 20 minutes | 16.9 minutes, 11 steps in three lanes with four jobs, beside a release run (run C04, commit 8c40f6e) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | closed |
+| CI duration | near 20 minutes | 18.0 minutes, 11 steps in three lanes with four jobs, beside a release run (run C05, commit 6e38cca) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | closed |
 | Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,666 and 7,723 after synthesis; 92,898 over all levels (the sign-off count of the synthesized netlists, which hold no spares); routed 14,634 and 18,701 with 208 and 256 spares | 10,666 and 7,723; 92,906 over all levels | 10,661 and 7,719; 92,862 | estimates corrected |
 
-`make signoff` of run R09 ended with status 2 on one own check: the
-stuck-cell location of the engine located 15 of its 17 cases, and missed
-both stuck values injected at the first cell of chain 15
-(`u_spine.bc_data[492]`), which no capture tells apart from the next two
-cells of that chain's head in the new chain order. The miss stays in the
-check and is open. Every other own check passed, and the sign-off command
-passed both levels, with `--release` too. `make handoff` wrote the views
-with a manifest naming release 2.0, and `make handoff-check` gave the
-engine's sign-off slacks exactly and the partition's within 0.8 ps.
+`make signoff` of run R10 ended with status 0 in 159 minutes: SIGNOFF
+PASS at both levels (28 and 29 checks, the sign-off record renewed with
+equal figures) and every own check passing. The stuck-cell location of
+the engine, which missed the first cell of chain 15 in run R09, now hands
+a range in which no capture differs on to its candidate runs, whose loads
+of 16 captures tell that cell from the next two (run S05 and record
+`runs/r10_release_2_0.rst`, section 3). The sign-off command passed both
+levels with `--release` too. `make handoff` wrote the views with a
+manifest naming release 2.0 and commit 6e38cca, and `make handoff-check`
+gave the engine's sign-off slacks exactly and the partition's within 0.8
+ps. Run R09 (commit 74cca1f) had made the same layouts and missed only
+that location.
 Figures through the SRAM macros
 rest on their typical-only model and are estimates. The top's spares take 3.3% of its synthesized cells, over the
 usual 1 to 2%, because its registers spread along the spine and five
@@ -127,7 +133,7 @@ runs stay in the table above and in `runs/runs.rst`.
 |---|---|---|---|---|
 | 1.0 | 60b5c54 | `make signoff` | R05 | `runs/r05_release.rst` |
 | 1.1 | fa58a6c | `make eco-signoff`: the release 1.0 layouts, the patches of `eco/`, the ECO stages and both ECO sign-off configurations | R06 | `runs/r06_release_1_1.rst` |
-| 2.0 | 74cca1f | `make signoff` | R09 | `runs/r09_release_2_0.rst` |
+| 2.0 | 6e38cca | `make signoff` | R10 (run R09 made the same layouts at 74cca1f) | `runs/r10_release_2_0.rst`, `runs/r09_release_2_0.rst` |
 
 ### Release 1.1 (commit fa58a6c)
 
