@@ -79,6 +79,7 @@ S05      6e38cca    pfe_engine     diagnosis    --       --      --     --      
 E21      6e38cca+   pfe_engine     route        --       --      --     --       --    --       r10_release_2_0.rst
 C05      6e38cca    both           CI 18.0 min  --       --      --     --       --    --       --
 R10      6e38cca    both           release 2.0  +158.9   0       +13.1  0        0     2,246    r10_release_2_0.rst
+C06      fada428    both           CI 12.5 min  --       --      --     --       --    --       --
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
 
 Runs P08 to P12 and E14 to E20 developed release 2.0; a commit with a
@@ -90,7 +91,9 @@ one of an idle machine; all 11 steps passed. Run C05 is the same for
 commit 6e38cca, beside the release run R10. Run R10 repeats the layouts
 of run R09 and is the release run of release 2.0; run E21 is a working
 tree on commit 6e38cca (``runs/e21_signoff_extraction.patch``) and was
-stopped unsettled.
+stopped unsettled. Run C06 is a CI dry run of commit fada428 (the
+release commit with its documents) with the default jobs on an otherwise
+idle machine: 11 of 11 steps passed.
 
 Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an
 empty HOME, on an otherwise idle machine, with the release 1.1 steps in.

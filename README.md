@@ -66,7 +66,7 @@ left in `signoff/pending`.
 | Four-state reset | no control output unknown after reset | known at both levels (synthesized netlists, revision bits as tie-cell constants) | known at both levels | known at both levels | closed |
 | Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 29 and 19 | engine 29 and 17, partition 29 and 19 | the same | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | 100% and 100% | closed |
-| CI duration | near 20 minutes | 18.0 minutes, 11 steps in three lanes with four jobs, beside a release run (run C05, commit 6e38cca) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | closed |
+| CI duration | near 20 minutes | 12.5 minutes, 11 steps in three lanes, on an idle machine (run C06, commit fada428); 18.0 minutes with four jobs beside a release run (run C05, commit 6e38cca) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | closed |
 | Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,666 and 7,723 after synthesis; 92,898 over all levels (the sign-off count of the synthesized netlists, which hold no spares); routed 14,634 and 18,701 with 208 and 256 spares | 10,666 and 7,723; 92,906 over all levels | 10,661 and 7,719; 92,862 | estimates corrected |
 
 `make signoff` of run R10 ended with status 0 in 159 minutes: SIGNOFF
