@@ -13,6 +13,10 @@ SIM_OPTS      := --threads $(THREADS) --build-threads $(THREADS)
 SIM_TOP       := --top
 EQUIV         := eqcheck
 
+# The router's layer range for the nets of a metal-only change, sourced by
+# flow/eco/spare_eco.tcl.
+ECO_ROUTE_HOOK := tools/eco_route.tcl
+
 # The detailed route runs on a fixed 8 threads, whatever THREADS says.
 ROUTE_THREADS := 8
 PNR_ROUTE     := laypnr -no_init -exit -threads $(ROUTE_THREADS)
