@@ -216,6 +216,9 @@ ci-flow: partition-checks partition-equiv
 # ---------------------------------------------------------------- top level
 -include flow/pfe_engine/engine.mk
 
+# ---------------------------------------------------------------- release 2.1 ECO
+include flow/eco/eco.mk
+
 # ---------------------------------------------------------------- sign-off of every level
 # Every level from a clean build to GDS, the sign-off command on each, the
 # partition first because the top's levels check reads its run, then the
@@ -302,6 +305,19 @@ H_BUILD_pfe_partition := build/pfe_partition
 H_BUILD_pfe_engine    := build/pfe_engine
 H_NAME_pfe_partition  := pfe_partition
 H_NAME_pfe_engine     := pfe_engine
+
+# make eco-handoff sets ECO_HANDOFF=1 for the layouts of the release 2.1 ECO.
+ifeq ($(ECO_HANDOFF),1)
+H                     := $(ECO)/handoff
+HW                    := $(ECO)/handoff_work
+H_BUILD_pfe_partition := $(EP)
+H_BUILD_pfe_engine    := $(EE)
+H_ENV_pfe_partition    = $(EP_ENV)
+H_ENV_pfe_engine       = $(EE_ENV)
+H_VIEWS_pfe_engine     = $(EE_PART_LIBS)
+H_NAME_pfe_partition  := pfe_partition_eco
+H_NAME_pfe_engine     := pfe_engine_eco
+endif
 
 
 H_FILES := $(foreach level,$(H_LEVELS),$(addprefix $(H)/$(level)/$(level), \
