@@ -26,8 +26,10 @@ check-floorplan-engine: $(FPCHECK_ENGINE)/$(FLOORPLAN_STAGE).odb $(FPCHECK_PARTI
 # The check must fail on damaged copies of the placed partition, with one
 # FAIL line for every fault listed in the case's expected file: one copy
 # holds too much for its outline and breaks the other targets, one holds
-# too little, and one has lost its spare cells.
-FPCHECK_CASES := damage:expected damage_sparse:expected_sparse damage_spares:expected_spares
+# too little, one has lost its spare cells, and one has a spare gate that
+# a metal change left half rewired.
+FPCHECK_CASES := damage:expected damage_sparse:expected_sparse damage_spares:expected_spares \
+                 damage_rewire:expected_rewire
 
 check-floorplan-selftest: $(FPCHECK_PARTITION)/3_2_place.odb
 	@mkdir -p $(FPCHECK_DIR)/selftest

@@ -922,6 +922,11 @@ check_group spare_count {
     "$spare_clusters clusters of $per_cluster, $wanted cells"
 }
 
+# A spare gate is free, with every input on a tie net of its cluster and an
+# unloaded output, or in use after a metal change, with no input left on a
+# tie net and a loaded output. A gate between the two is a broken rewiring.
+set spares_used {}
+
 check_group spare_ties {
   set wrong {}
   set ties 0
@@ -935,38 +940,62 @@ check_group spare_ties {
       lappend wrong "$name names a net too"
     }
     set family [spare_family [[$inst getMaster] getName]]
+    set tied {}
+    set wired {}
+    set loaded 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
-      if {$family eq "TIELO" || [$iterm isInputSignal]} {
+      if {$family eq "TIELO"} {
         # A tie net is named spare_, driven by a spare tie cell and read by
         # spare gates alone.
         if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
           lappend wrong "$name/$pin not on a spare tie net"
           continue
         }
-        if {$family eq "TIELO"} {
-          incr ties
-          foreach load [$net getITerms] {
-            if {![string match spare_* [[$load getInst] getName]]} {
-              lappend wrong "[$net getName] reaches [[$load getInst] getName]"
-            }
-          }
-          if {[llength [$net getBTerms]] > 0} {
-            lappend wrong "[$net getName] reaches a port"
+        incr ties
+        foreach load [$net getITerms] {
+          if {![string match spare_* [[$load getInst] getName]]} {
+            lappend wrong "[$net getName] reaches [[$load getInst] getName]"
           }
         }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend wrong "[$net getName] reaches a port"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net ne "NULL" && [string match spare_*_tie_* [$net getName]]} {
+          lappend tied $pin
+        } elseif {$net ne "NULL"} {
+          lappend wired $pin
+        } else {
+          lappend wrong "$name/$pin unconnected"
+        }
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend wrong "$name/$pin loaded by [$net getName]"
+        set loaded 1
       }
+    }
+    if {$family eq "TIELO" || ([llength $wired] == 0 && !$loaded)} {
+      continue
+    }
+    if {[llength $tied] == 0 && $loaded} {
+      lappend spares_used $inst
+    } else {
+      lappend wrong "$name partly rewired (tied [join $tied ,], wired [join $wired ,], output [expr {$loaded ? {loaded} : {open}}])"
     }
   }
   result spare_ties [expr {[llength $wrong] == 0 && $ties == 2 * $spare_clusters}] \
-    "$ties tie cells, [llength $wrong] faults [lrange $wrong 0 3]" \
-    "inputs tied low by a tie cell of the cluster, outputs unloaded, fixed"
+    "$ties tie cells, [llength $spares_used] gates in use, [llength $wrong] faults [lrange $wrong 0 3]" \
+    "free gates tied low by a tie cell of the cluster and unloaded, gates in use off their ties, fixed"
+}
+if {[llength $spares_used] > 0} {
+  set use [dict create]
+  foreach inst $spares_used {
+    dict incr use [spare_family [[$inst getMaster] getName]]
+  }
+  puts "NOTE  spare_use           [llength $spares_used] gates in use ([join [lmap {family count} $use {string cat $family " " $count}] {, }]): [lsort [lmap inst $spares_used {$inst getName}]]"
 }
 
 # Tie nets and the revision field's bit nets on the lowest layers, so that a
@@ -1012,20 +1041,16 @@ if {$spare_wired} {
   puts "NOTE  spare_tie_layers    no tie net is routed in this database; the layers are judged on the routed layout"
 }
 
-check_group spare_reach {
-  set kinds [dict create]
-  foreach inst $spares {
-    set family [spare_family [[$inst getMaster] getName]]
-    if {$family ne "TIELO"} {
-      dict lappend kinds $family [inst_centre $inst]
-    }
-  }
-  if {[dict size $kinds] == 0} {
-    error "no spare gate in the layout"
-  }
+# Reach is measured to every spare gate, as placed, and to the free gates
+# alone. The placement must hold the limit. Where a metal change has taken
+# the nearer gates of a kind, the registers that the free gates leave
+# beyond the limit are listed, so that the next change knows where its
+# spares run short.
+proc spare_reach_of {block kinds} {
   set registers 0
   set worst 0
   set worst_at ""
+  set beyond {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} {
@@ -1046,17 +1071,55 @@ check_group spare_reach {
         set worst $nearest
         set worst_at "[$inst getName] to $family"
       }
+      if {[um $nearest] > $::spare_reach_um} {
+        lappend beyond [format "%s to %s %.1f um" [$inst getName] $family [um $nearest]]
+      }
     }
   }
+  return [list $registers $worst $worst_at $beyond]
+}
+
+check_group spare_reach {
+  set kinds [dict create]
+  set free_kinds [dict create]
+  foreach inst $spares {
+    set family [spare_family [[$inst getMaster] getName]]
+    if {$family eq "TIELO"} {
+      continue
+    }
+    dict lappend kinds $family [inst_centre $inst]
+    if {$inst ni $spares_used} {
+      dict lappend free_kinds $family [inst_centre $inst]
+    }
+  }
+  if {[dict size $kinds] == 0} {
+    error "no spare gate in the layout"
+  }
+  lassign [spare_reach_of $block $kinds] registers worst worst_at
   set missing {}
   foreach {family count} $spare_cluster_mix {
     if {$family ne "TIELO" && ![dict exists $kinds $family]} {
       lappend missing $family
     }
   }
+  set free_figure ""
+  if {[llength $spares_used] > 0} {
+    lassign [spare_reach_of $block $free_kinds] free_registers free_worst free_at beyond
+    set free_missing {}
+    foreach {family count} $spare_cluster_mix {
+      if {$family ne "TIELO" && ![dict exists $free_kinds $family]} {
+        lappend free_missing $family
+      }
+    }
+    set free_figure [format ", %.1f um to the free gates (%s)%s" [um $free_worst] $free_at \
+      [expr {[llength $free_missing] ? ", no free $free_missing" : ""}]]
+    if {[llength $beyond] > 0 || [llength $free_missing] > 0} {
+      puts "NOTE  spare_reach         the change's use of spares leaves [llength $beyond] register and kind pairs beyond $spare_reach_um um of a free gate[expr {[llength $free_missing] ? " and no free $free_missing" : ""}]: [join [lrange $beyond 0 5] {; }][expr {[llength $beyond] > 6 ? " and more" : ""}]"
+    }
+  }
   result spare_reach [expr {$registers > 0 && [llength $missing] == 0 && [um $worst] <= $spare_reach_um}] \
-    [format "largest %.1f um over %d registers (%s)%s" [um $worst] $registers $worst_at \
-      [expr {[llength $missing] ? ", no spare $missing" : ""}]] \
+    [format "largest %.1f um over %d registers (%s)%s%s" [um $worst] $registers $worst_at \
+      [expr {[llength $missing] ? ", no spare $missing" : ""}] $free_figure] \
     "at most $spare_reach_um um to each kind"
 }
 

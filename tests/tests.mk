@@ -269,9 +269,12 @@ mbist-fault: $(SCAN_SIM)/cells/asap7_cells.v
 # macros are clean, and the bench must fail it. Every run must read done
 # within MBIST_CYCLE_LIMIT core_clk cycles, counted from the instruction
 # scan (the specification's limit for the final netlist). A copy of the
-# engine netlist with revision bit 2 wired to its tie-high cell, as a
-# metal revision would wire it, must read IDCODE 32'h7504_6001, which the
-# bench refuses: the version comes from the revision cells of the netlist.
+# engine netlist with revision bit 2 wired to the other cell of its pair,
+# as a metal revision would wire it, must read the IDCODE of the RTL's
+# version with bit 2 inverted (32'h7504_6001 from 4'h3), which the bench
+# refuses: the version comes from the revision cells of the netlist.
+REWIRED_VERSION := $(shell sed -n "s/.*IDCODE_VERSION *= *4'h\([0-9a-fA-F]\).*/\1/p" rtl/pfe_engine.sv | head -1)
+REWIRED_IDCODE  := $(if $(REWIRED_VERSION),$(shell printf '%x5046001' $$(( 0x$(REWIRED_VERSION) ^ 4 ))))
 MBIST_PARTITION_NETLIST ?= build/pfe_partition/6_final.v
 MBIST_ENGINE_NETLIST    ?= build/pfe_engine/6_final.v
 MBIST_CYCLE_LIMIT       ?= 40000
@@ -315,11 +318,13 @@ mbist-gate: $(CELL_MODELS)
 	  tb/pfe_mbist_fault_tb.sv > $$name.f; \
 	$(SIM) $(SIM_OPTS) -f $$name.f $(SIM_TOP) pfe_mbist_fault_tb +fault=none \
 	  +cycle_limit=$(MBIST_CYCLE_LIMIT) > $$name.log 2>&1; \
-	echo "---- revision bit 2 wired to its tie-high cell, as a metal revision to 4'h7 would"; \
-	if grep -q "^BENCH FAIL IDCODE 75046001" $$name.log; then \
-	  echo "PASS  mbist-gate revision rewire read IDCODE 32'h7504_6001 and was refused"; \
+	echo "---- revision bit 2 wired to the other cell of its pair"; \
+	if [ -z "$(REWIRED_IDCODE)" ]; then \
+	  echo "FAIL  mbist-gate no IDCODE_VERSION in rtl/pfe_engine.sv"; status=1; \
+	elif grep -q "^BENCH FAIL IDCODE $(REWIRED_IDCODE)" $$name.log; then \
+	  echo "PASS  mbist-gate revision rewire read IDCODE 32'h$(REWIRED_IDCODE) and was refused"; \
 	else \
-	  tail -5 $$name.log; echo "FAIL  mbist-gate revision rewire did not read IDCODE 32'h7504_6001"; status=1; \
+	  tail -5 $$name.log; echo "FAIL  mbist-gate revision rewire did not read IDCODE 32'h$(REWIRED_IDCODE)"; status=1; \
 	fi; \
 	exit $$status
 
