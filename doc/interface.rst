@@ -278,7 +278,7 @@ change on the rising edge.
 =============== ========= ====================================================
 Instruction     Code      Data register
 =============== ========= ====================================================
-IDCODE          4'b0010   32 bits, 32'h2504_6001 by default
+IDCODE          4'b0010   32 bits, 32'h3504_6001 by default
 MBIST           4'b1000   66 bits, below
 BYPASS          4'b1111   1 bit; every unlisted code selects it too
 =============== ========= ====================================================
@@ -289,14 +289,16 @@ their defaults.
 =========== ====================== ========= =========================
 Bits        Field                  Default   Parameter
 =========== ====================== ========= =========================
-31:28       version                4'h2      ``IDCODE_VERSION``
+31:28       version                4'h3      ``IDCODE_VERSION``
 27:12       part number            16'h5046  ``IDCODE_PART``
 11:1        manufacturer identity  11'h000   ``IDCODE_MANUFACTURER``
 0           fixed                  1
 =========== ====================== ========= =========================
 
-The version is 4'h2 from release 1.1, which added the error cause of
-section 4.3, and 4'h1 in release 1.0. Chip integration sets the
+The version is 4'h3 from release 2.0, whose layout takes the version
+from a metal-programmable revision field. It was 4'h2 in release 1.1,
+which added the error cause of section 4.3, and 4'h1 in release 1.0.
+Chip integration sets the
 manufacturer identity to the chip maker's JEDEC code. The default 11'h000
 is a placeholder and not a JEDEC code.
 
