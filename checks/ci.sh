@@ -38,16 +38,24 @@ signoff_run() {
 }
 
 # ---------------------------------------------------------------- lanes
-# The macro views come first, because the lanes read them.
+# The macro views and the patched tree come first, because the lanes read
+# them.
 partition_lane() {
   step signoff_partition_function \
     signoff_run signoff/pfe_partition.toml build/signoff/ci_partition --only lock,design,bench,coverage,mutants -j "$LANE_JOBS"
   step cause_mutants make cause-mutants THREADS=4
+  step signoff_partition_eco_function \
+    signoff_run signoff/pfe_partition_eco.toml build/signoff/ci_partition_eco --only lock,design,bench -j "$LANE_JOBS"
 }
 
+# The release 2.1 ECO's configurations read the patched tree, which the
+# first step builds.
 engine_lane() {
   step signoff_engine_function \
     signoff_run signoff/pfe_engine.toml build/signoff/ci_engine --only lock,design,bench,coverage,mutants -j "$LANE_JOBS"
+  step signoff_engine_eco_function \
+    signoff_run signoff/pfe_engine_eco.toml build/signoff/ci_engine_eco --only lock,design,bench -j "$LANE_JOBS"
+  step eco_mutants make eco-mutants THREADS=4
 }
 
 flow_lane() {
@@ -62,11 +70,13 @@ flow_lane() {
     signoff_run signoff/pfe_engine.toml build/signoff/ci_engine_early --early build/pfe_engine/1_synth.v -j "$JOBS"
 }
 
-STEPS=(macro_views signoff_partition_function signoff_engine_function cause_mutants partition_flow
+STEPS=(macro_views eco_tree signoff_partition_function signoff_engine_function cause_mutants
+       signoff_partition_eco_function signoff_engine_eco_function eco_mutants partition_flow
        partition_views engine_synthesis floorplan_partition floorplan_selftest signoff_partition_early
        signoff_engine_early)
 
 step macro_views make macro-views
+step eco_tree make eco-tree
 partition_lane &
 engine_lane &
 flow_lane &
