@@ -1072,7 +1072,7 @@ proc spare_reach_of {block kinds} {
         set worst_at "[$inst getName] to $family"
       }
       if {[um $nearest] > $::spare_reach_um} {
-        lappend beyond [format "%s to %s %.1f um" [$inst getName] $family [um $nearest]]
+        lappend beyond [list $family [um $nearest] [$inst getName]]
       }
     }
   }
@@ -1113,8 +1113,18 @@ check_group spare_reach {
     }
     set free_figure [format ", %.1f um to the free gates (%s)%s" [um $free_worst] $free_at \
       [expr {[llength $free_missing] ? ", no free $free_missing" : ""}]]
-    if {[llength $beyond] > 0 || [llength $free_missing] > 0} {
-      puts "NOTE  spare_reach         the change's use of spares leaves [llength $beyond] register and kind pairs beyond $spare_reach_um um of a free gate[expr {[llength $free_missing] ? " and no free $free_missing" : ""}]: [join [lrange $beyond 0 5] {; }][expr {[llength $beyond] > 6 ? " and more" : ""}]"
+    if {[llength $free_missing] > 0} {
+      puts "NOTE  spare_reach         no free $free_missing is left"
+    }
+    # registers beyond reach of a free gate, by kind, with the farthest
+    foreach family [lsort -unique [lmap entry $beyond {lindex $entry 0}]] {
+      set pairs [lsearch -all -inline -index 0 $beyond $family]
+      set farthest [lindex [lsort -real -decreasing -index 1 $pairs] 0]
+      set lanes [lsort -unique [lmap entry $pairs {
+        expr {[regexp {g_lane\\?\[(\d)\\?\]} [lindex $entry 2] -> lane] ? "lane $lane" : "other"}
+      }]]
+      puts [format "NOTE  spare_reach         %d registers beyond %.0f um of a free %s (%s), farthest %.1f um at %s" \
+        [llength $pairs] $spare_reach_um $family [join $lanes {, }] [lindex $farthest 1] [lindex $farthest 2]]
     }
   }
   result spare_reach [expr {$registers > 0 && [llength $missing] == 0 && [um $worst] <= $spare_reach_um}] \

@@ -83,30 +83,45 @@ proc eco_index_spares {} {
   puts "eco: $::eco_spare_count spare gates, $free free"
 }
 
-# the nearest free spare of one cell to a point, taken from the free list
-proc eco_take_spare {master point} {
-  lassign $point x y
-  set best {}
-  set best_distance 0
-  if {[dict exists $::eco_free_spares $master]} {
-    foreach inst [dict get $::eco_free_spares $master] {
-      lassign [eco_centre [list $inst]] spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
+# Free spares for a set of gates, by cost: the sum of the Manhattan
+# distances from a spare to the points that its gate wires to. The cheapest
+# pair of any gate and any free spare of its cell is taken first, and so on
+# until every gate has one, so that the order of the gates does not decide
+# which of them gets the spares that several could use. Each request is a
+# name, a cell and a list of points; the result maps names to spares.
+proc eco_assign_spares {requests} {
+  set block [ord::get_db_block]
+  set taken [dict create]
+  while {[dict size $taken] < [llength $requests]} {
+    set best {}
+    foreach request $requests {
+      lassign $request name master points
+      if {[dict exists $taken $name] || ![dict exists $::eco_free_spares $master]} {
+        continue
+      }
+      foreach inst [dict get $::eco_free_spares $master] {
+        lassign [eco_centre [list $inst]] spare_x spare_y
+        set cost 0
+        foreach point $points {
+          lassign $point x y
+          incr cost [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        }
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $name $master $inst]
+        }
       }
     }
+    if {$best eq {}} {
+      error "eco: no free spare left for [llength $requests] gates, [dict size $taken] placed"
+    }
+    lassign $best cost name master inst
+    dict set taken $name $inst
+    dict set ::eco_free_spares $master \
+      [lsearch -all -inline -exact -not [dict get $::eco_free_spares $master] $inst]
+    puts [format "eco: %s takes %s (%s), %.2f um of wire ends" $name [$inst getName] $master \
+      [$block dbuToMicrons $cost]]
   }
-  if {$best eq {}} {
-    error "eco: no free $master left"
-  }
-  dict set ::eco_free_spares $master \
-    [lsearch -all -inline -exact -not [dict get $::eco_free_spares $master] $best]
-  set block [ord::get_db_block]
-  puts [format "eco: %s (%s) taken, %.2f um from (%.2f, %.2f)" [$best getName] $master \
-    [$block dbuToMicrons $best_distance] [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
-  return $best
+  return $taken
 }
 
 # ---------------------------------------------------------------- rewiring
