@@ -178,6 +178,10 @@ module pfe_engine_tb;
   int         overtake_limit = 0;
   int         overtaken_worst = 0;
 
+  // port arrival cycle of each record, kept while a lane meeting runs
+  bit         keep_arrivals = 1'b0;
+  longint     arrival [bit [15:0]];
+
   // expected error records by cause, and headers that end at a leaf
   longint     cause_records [4];
   longint     leaf_records = 0;
@@ -319,6 +323,8 @@ module pfe_engine_tb;
     while (unconfirmed.size() > 0 && unconfirmed[0].accepted < entry.accepted)
       void'(unconfirmed.pop_front());
 
+    if (keep_arrivals)
+      arrival[handle] = cycle;
     pending.delete(handle);
     records_received++;
     last_record_cycle = cycle;
@@ -1185,32 +1191,52 @@ module pfe_engine_tb;
       limit_overtaking(20);
     end
 
-    limit_overtaking(0);
-    for (int lane = 0; lane < 4; lane++)
-      meet_on_lane(lane);
+    test_lane_order();
   endtask
 
   // ---------------------------------------------------------------- walkers 13 and 14 on one lane after walker 15
-  // Round-robin arbitration bounds the wait of a finished walk once the
-  // verdict port opens. At most 21 records of its own partition go ahead of
-  // it (15 other walkers, a full queue of 4 and the 2 that the merge holds
-  // for the queue), and the merge serves the queue at least once in every
-  // 8 records. The record therefore leaves within 8 x 22 + 2 = 178 cycles,
-  // counting the two port registers.
-  localparam int MEETING_BOUND = 200;
+  // Round-robin arbitration bounds the wait of a meeting walk. It reads at
+  // most 8 + MEET_CHAIN nodes and so ends within 8 + 19 x 72 + 6 = 1382
+  // cycles of dispatch (a lane grants each of 16 walkers within 15 cycles,
+  // and a step takes 4). At most 21 records of its own partition go ahead
+  // of it (15 other walkers, a full queue of 4 and the 2 that the merge
+  // holds for the queue), and the merge serves the queue at least once in
+  // every 8 records, so the record leaves within 8 x 22 + 2 = 178 more
+  // cycles, counting the two port registers.
+  localparam int MEETING_BOUND = 8 + 19 * (8 + MEET_CHAIN) + 6 + 178;
+
+  // Once the last filler record has left, only the chain records remain,
+  // two in each partition, and the merge serves a queue at least once in
+  // every 8 records. A chain record already finished by then would follow
+  // within 24 cycles, so a larger gap shows that every chain walk ended
+  // with its queue empty and no other walker finished.
+  localparam int MEETING_CLEARANCE = 32;
 
   // Walkers are taken lowest first. With the verdict port closed, 50 short
   // walks fill the result queues and the merge (6 records per partition and
   // 2 in the port registers), and 104 more leave walkers 0 to 12 of every
   // partition finished and off the lanes. The next three headers of each
-  // partition go to walkers 13, 14 and 15, 8 cycles apart.
+  // partition go to walkers 13, 14 and 15, 8 cycles apart, and header k of
+  // each role goes to the same partition because dispatch takes the
+  // partitions in turn.
+  //
+  // Walker 15 is the last to be granted the lane before 13 and 14 meet on
+  // it, so round-robin order wraps to the lowest requester and walker 13 is
+  // granted first. Both then run the chain one cycle apart and never meet
+  // again, so walker 13's record enters the empty queue and leaves the
+  // port ahead of walker 14's.
   task automatic meet_on_lane(int lane);
-    bit [7:0] roles [3] = '{MEET_FIRST, MEET_SECOND, MEET_THIRD};
-    longint   opened;
+    bit [7:0]  roles [3] = '{MEET_FIRST, MEET_SECOND, MEET_THIRD};
+    bit [15:0] handles [3][PARTITIONS];
+    longint    opened;
+    longint    last_other = 0;
+    longint    first_chain = -1;
 
     push_load(stimulus::meeting_diagram(lane));
     wait_quiet();
-    ready_mode = READY_CLOSED;
+    arrival.delete();
+    keep_arrivals = 1'b1;
+    ready_mode    = READY_CLOSED;
     for (int i = 0; i < 8 * 6 + 2; i++)
       push_header(set_header_byte(stimulus::random_beat(), 0, MEET_FILLER));
     wait_stream_empty();
@@ -1220,13 +1246,14 @@ module pfe_engine_tb;
     wait_stream_empty();
     wait_cycles(40);
     foreach (roles[r])
-      for (int p = 0; p < PARTITIONS; p++)
+      for (int p = 0; p < PARTITIONS; p++) begin
+        handles[r][p] = 16'(next_handle);
         push_header(set_header_byte(stimulus::random_beat(), 0, roles[r]), 0, TAG_PROBE);
+      end
     wait_stream_empty();
 
     // A walk lost on a lane holds its walker and credit for good, and the
     // next configuration beat would wait for it at the barrier.
-    wait_cycles(160);
     ready_mode = READY_OPEN;
     opened = cycle;
     while (probes_outstanding > 0 && cycle < opened + MEETING_BOUND)
@@ -1236,9 +1263,37 @@ module pfe_engine_tb;
                      lane, probes_outstanding, MEETING_BOUND));
       $display("BENCH FAIL %0d errors", errors);
       $finish;
+      return;
     end
-    $display("lane %0d meeting: last record %0d cycles after the verdict port opened", lane, cycle - opened);
+    keep_arrivals = 1'b0;
+
+    // grant order at the meeting
+    foreach (arrival[handle]) begin
+      bit chain = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++)
+        chain |= handle == handles[0][p] || handle == handles[1][p];
+      if (!chain && arrival[handle] > last_other)
+        last_other = arrival[handle];
+      if (chain && (first_chain < 0 || arrival[handle] < first_chain))
+        first_chain = arrival[handle];
+    end
+    $display("lane %0d meeting: last record %0d cycles after the verdict port opened, chain records from %0d cycles after the others",
+             lane, cycle - opened, first_chain - last_other);
+    if (first_chain - last_other < MEETING_CLEARANCE)
+      fail($sformatf("bench: lane %0d meeting: first chain record %0d cycles after the last other one",
+                     lane, first_chain - last_other));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (arrival[handles[1][p]] < arrival[handles[0][p]])
+        fail($sformatf("lane %0d meeting: walker 14 (handle %0d) left at edge %0d, ahead of walker 13 (handle %0d) at edge %0d",
+                       lane, handles[1][p], arrival[handles[1][p]], handles[0][p], arrival[handles[0][p]]));
     wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------- lane meetings alone
+  task automatic test_lane_order();
+    limit_overtaking(0);
+    for (int lane = 0; lane < 4; lane++)
+      meet_on_lane(lane);
   endtask
 
   // ---------------------------------------------------------------- field compare and leaf records
@@ -1984,6 +2039,7 @@ module pfe_engine_tb;
       "backpressure": test_backpressure();
       "config":      test_config();
       "unbalanced":  test_unbalanced();
+      "lane_order":  test_lane_order();
       "fields":      test_fields();
       "long_walks":  test_long_walks();
       "engine_reset": test_engine_reset();

@@ -38,6 +38,11 @@ package pfe_stimulus_pkg;
                                          '{0, 1, 2, 1, 2}, '{0, 0, 1, 2, 3}};
   localparam int THIRD_BANKS  [4][3] = '{'{0, 0, 1}, '{0, 1, 2}, '{0, 2, 3}, '{0, 3, 0}};
 
+  // The first and second walks leave the meeting through one chain of
+  // pass-through nodes, one cycle apart, and part at its last node. The
+  // chain is long enough for every other record to leave first.
+  localparam int MEET_CHAIN = 64;
+
   function automatic int pick(int count);
     return int'($urandom_range(count - 1, 0));
   endfunction
@@ -291,6 +296,8 @@ package pfe_stimulus_pkg;
       address_t first [7];
       address_t second [5];
       address_t third [3];
+      address_t chain [MEET_CHAIN];
+      address_t ends [2];
       address_t filler;
 
       first[0]  = 0;
@@ -304,6 +311,10 @@ package pfe_stimulus_pkg;
       for (int s = 1; s < 3; s++)
         third[s] = next_in_bank(rows, THIRD_BANKS[lane][s]);
       filler = next_in_bank(rows, (lane + 1) % 4);
+      for (int c = 0; c < MEET_CHAIN; c++)
+        chain[c] = next_in_bank(rows, (lane + 1 + c) % 4);
+      foreach (ends[e])
+        ends[e] = next_in_bank(rows, (lane + 1 + MEET_CHAIN) % 4);
 
       image[0]         = inner_masked(first[1], third[1], 0, 1, 16'h0001, 16'h0001);
       image[first[1]]  = inner_masked(second[2], first[2], 0, 1, 16'h0002, 16'h0002);
@@ -312,8 +323,13 @@ package pfe_stimulus_pkg;
         image[first[s]] = pass_through(first[s + 1]);
       for (int s = 2; s < 4; s++)
         image[second[s]] = pass_through(second[s + 1]);
-      image[first[6]]  = leaf(4'hA, 12'(800 + 10 * lane + 1));
-      image[second[4]] = leaf(4'hB, 12'(800 + 10 * lane + 2));
+      image[first[6]]  = pass_through(chain[0]);
+      image[second[4]] = pass_through(chain[0]);
+      for (int c = 0; c < MEET_CHAIN - 1; c++)
+        image[chain[c]] = pass_through(chain[c + 1]);
+      image[chain[MEET_CHAIN - 1]] = inner_masked(ends[1], ends[0], 0, 1, 16'h0002, 16'h0002);
+      image[ends[0]]   = leaf(4'hA, 12'(800 + 10 * lane + 1));
+      image[ends[1]]   = leaf(4'hB, 12'(800 + 10 * lane + 2));
       image[third[2]]  = leaf(4'hC, 12'(800 + 10 * lane + 3));
       image[filler]    = leaf(4'h1, 12'(800 + 10 * lane));
       return image;
