@@ -1,6 +1,6 @@
 --- a/model/pfe_model_pkg.sv
 +++ b/model/pfe_model_pkg.sv
-@@ -12,10 +12,11 @@ package pfe_model_pkg;
+@@ -12,10 +12,11 @@
    localparam int BEAT_NODES    = 7;
    localparam bit [3:0] ERROR   = 4'hF;
  
@@ -13,7 +13,7 @@
  
    typedef bit [63:0]  node_t;
    typedef bit [511:0] beat_t;
-@@ -143,6 +144,14 @@ package pfe_model_pkg;
+@@ -143,6 +144,14 @@
      return rule[11:10];
    endfunction
  
@@ -28,7 +28,7 @@
    // ============================================================================
    // Diagram state as formed by the beats ahead of a packet
    // ============================================================================
-@@ -230,7 +239,7 @@ package pfe_model_pkg;
+@@ -230,7 +239,7 @@
          if (is_leaf(node)) begin
            result.at_leaf = 1;
            result.verdict = verdict_of(node);
@@ -39,16 +39,16 @@
  
 --- a/tb/pfe_engine_tb.sv
 +++ b/tb/pfe_engine_tb.sv
-@@ -178,7 +178,7 @@ module pfe_engine_tb;
-   int         overtake_limit = 0;
-   int         overtaken_worst = 0;
+@@ -182,7 +182,7 @@
+   bit         keep_arrivals = 1'b0;
+   longint     arrival [bit [15:0]];
  
 -  // expected error records by cause, and headers that end at a leaf
 +  // expected records of the error verdict by cause, and headers that end at a leaf
    longint     cause_records [4];
    longint     leaf_records = 0;
  
-@@ -251,7 +251,7 @@ module pfe_engine_tb;
+@@ -255,7 +255,7 @@
          fail($sformatf("bench: handle %0d reused", item.handle));
        if (result.at_leaf)
          leaf_records++;
@@ -57,7 +57,7 @@
          cause_records[cause_of(result.rule)]++;
        entry.expected        = record(item.handle, result.verdict, result.rule);
        entry.alternative     = record(item.handle, ERROR, error_rule(CAUSE_NO_DIAGRAM, 0));
-@@ -640,7 +640,7 @@ module pfe_engine_tb;
+@@ -646,7 +646,7 @@
    // a part of a run that is there to check a cause fails when none was expected
    function automatic void require_cause(bit [1:0] cause, longint earlier, string part);
      if (cause_records[cause] <= earlier)
@@ -66,7 +66,7 @@
    endfunction
  
    // inner node whose field ends past its 8-byte word
-@@ -664,7 +664,7 @@ module pfe_engine_tb;
+@@ -670,7 +670,7 @@
    localparam bit [3:0]  IR_IDCODE  = 4'b0010;
    localparam bit [3:0]  IR_MBIST   = 4'b1000;
    localparam bit [3:0]  IR_BYPASS  = 4'b1111;
@@ -75,7 +75,7 @@
    localparam int        MBIST_BITS = 66;
  
    tap_state_t tap_state = TLR;
-@@ -1047,6 +1047,7 @@ module pfe_engine_tb;
+@@ -1053,6 +1053,7 @@
      address_t leaves [$];
      longint empty_before;
      longint breaks_before;
@@ -83,7 +83,7 @@
  
      // no diagram is valid after reset
      empty_before = cause_records[CAUSE_NO_DIAGRAM];
-@@ -1090,7 +1091,11 @@ module pfe_engine_tb;
+@@ -1096,7 +1097,11 @@
      require_cause(CAUSE_NO_DIAGRAM, empty_before, "walks without a valid diagram");
      require_cause(CAUSE_WORD_RULE, breaks_before, "changes that break the word rule");
  
@@ -96,7 +96,7 @@
      for (int trial = 0; trial < 16; trial++) begin
        node_t chunk [BEAT_NODES];
        chunk[0] = inner_masked(4, 1, 0, 1, 16'h00FF, 16'h00A5);
-@@ -1099,7 +1104,10 @@ module pfe_engine_tb;
+@@ -1105,7 +1110,10 @@
        chunk[3] = leaf(4'h2, 12'(3100 + trial));
        chunk[4] = leaf(4'(3 + trial % 4), 12'(3200 + trial));
        chunk[5] = leaf(4'(7 + trial % 4), 12'(3300 + trial));
@@ -108,7 +108,7 @@
        repeat (trial % 8 + trial / 8)
          push_header(stimulus::traffic_header());
        push_config(config_beat(0, 7, 1'b1, chunk, stimulus::random_beat()));
-@@ -1107,10 +1115,13 @@ module pfe_engine_tb;
+@@ -1113,10 +1121,13 @@
          beat_t header = stimulus::random_beat();
          header = set_header_byte(header, 0, chance(50) ? 8'hA5 : 8'($urandom()));
          header = set_header_byte(header, 1, chance(50) ? 8'h5A : 8'($urandom()));
@@ -122,7 +122,7 @@
    endtask
  
    // ---------------------------------------------------------------- unbalanced path
-@@ -1249,6 +1260,7 @@ module pfe_engine_tb;
+@@ -1304,6 +1315,7 @@
      bit        high_values [$];
      image_t    image;
      longint    breaks_before;
@@ -130,25 +130,33 @@
  
      // masks and ignore counts, then value bits above the width, which never match
      widths = '{1, 1, 2, 2};
-@@ -1340,6 +1352,34 @@ module pfe_engine_tb;
+@@ -1395,6 +1407,42 @@
      wait_quiet();
      require_cause(CAUSE_WORD_RULE, breaks_before, "word-rule diagrams");
  
 +    // Leaves of verdicts 4'hF, 4'hE, 4'h7 and 4'hB with every value of rule
 +    // bits 11:10, each reached in all eight partitions. Only the 4'hF leaves
 +    // take cause 3, and 4'hE and 4'h7 differ from 4'hF in one verdict bit.
++    // Leaf k hangs below up to three pass-through nodes, so that it lies at
++    // depth 4 to 7 and in bank (k + round) mod 4. Over the four rounds every
++    // lane reads every verdict with every value of rule bits 11:10.
 +    error_leaves_before = cause_records[CAUSE_LEAF];
-+    limit_overtaking(5);
-+    begin
++    limit_overtaking(8);
++    for (int round = 0; round < 4; round++) begin
 +      bit [3:0] verdicts [4] = '{4'hF, 4'hE, 4'h7, 4'hB};
 +      node_t    compares [4];
 +      image_t   tree;
 +      for (int level = 0; level < 4; level++)
 +        compares[level] = inner_masked(0, 0, 6'(8 * level + pick(8)), 1, 16'h00FF, 16'h00C3);
 +      tree = stimulus::pattern_tree(compares, 0);
-+      for (int index = 0; index < 16; index++)
-+        tree[stimulus::layered_address(4, index, 16)] =
-+          leaf(verdicts[index / 4], {2'(index), 10'(10'h2A5 ^ 10'(67 * index))});
++      for (int index = 0; index < 16; index++) begin
++        int depth = 4 + (index + round) % 4;
++        for (int level = 4; level < depth; level++)
++          tree[stimulus::layered_address(level, index, 16)] =
++            pass_through(stimulus::layered_address(level + 1, index, 16));
++        tree[stimulus::layered_address(depth, index, 16)] =
++          leaf(verdicts[index / 4], {2'(index), 10'(10'h2A5 ^ 10'(67 * index + 5 * round))});
++      end
 +      push_load(check_diagram(tree, 1'b1));
 +      for (int index = 0; index < 16; index++) begin
 +        beat_t header = stimulus::random_beat();
@@ -165,7 +173,7 @@
      // Walks end on all four lanes with random rules while backpressure keeps
      // every walker busy.
      image = check_diagram(stimulus::exit_diagram(24, 8), 1'b1);
-@@ -1443,18 +1483,21 @@ module pfe_engine_tb;
+@@ -1498,18 +1546,23 @@
    // that breaks the word rule there. Node k leads to node k + 1 on both
    // pointers, except that one beat turns the last four nodes round so that
    // the last read lies in the bank under test. That node breaks the word
@@ -175,8 +183,8 @@
 -  localparam int CHAIN_KEEP  = 1;
 -  localparam int CHAIN_LEAF  = 2;
 +  // rule (cause 1, which wins over the step limit), keeps it (cause 2), is
-+  // a leaf, or is a leaf of verdict 4'hF with rule bits 11:10 at 0, which
-+  // must read cause 3.
++  // a leaf, or is a leaf of verdict 4'hF, which must read cause 3 whatever
++  // its own rule bits 11:10 hold.
 +  localparam int CHAIN_BREAK      = 0;
 +  localparam int CHAIN_KEEP       = 1;
 +  localparam int CHAIN_LEAF       = 2;
@@ -186,15 +194,17 @@
      image_t   image;
 -    int       banks [5] = '{3, 3, 0, 0, 1};
 -    int       kinds [5] = '{CHAIN_BREAK, CHAIN_KEEP, CHAIN_BREAK, CHAIN_LEAF, CHAIN_BREAK};
-+    int       banks [6] = '{3, 3, 0, 0, 1, 2};
-+    int       kinds [6] = '{CHAIN_BREAK, CHAIN_KEEP, CHAIN_BREAK, CHAIN_LEAF, CHAIN_BREAK, CHAIN_ERROR_LEAF};
++    int       banks [8] = '{3, 3, 0, 0, 1, 2, 1, 3};
++    int       kinds [8] = '{CHAIN_BREAK, CHAIN_KEEP, CHAIN_BREAK, CHAIN_LEAF, CHAIN_BREAK,
++                            CHAIN_ERROR_LEAF, CHAIN_ERROR_LEAF, CHAIN_ERROR_LEAF};
++    bit [1:0] leaf_bits [8] = '{0, 0, 0, 0, 0, 0, 2, 1};
      longint   breaks_before = cause_records[CAUSE_WORD_RULE];
      longint   limits_before = cause_records[CAUSE_STEP_LIMIT];
 +    longint   error_leaves_before = cause_records[CAUSE_LEAF];
      longint   leaves_before = leaf_records;
  
      for (int address = 0; address < NODES; address++)
-@@ -1479,9 +1522,10 @@ module pfe_engine_tb;
+@@ -1534,9 +1587,10 @@
        for (int i = 0; i < 3; i++)
          chunk[tail[i] - (NODES - 5)] = stimulus::traffic_compare(tail[i + 1], tail[i + 1]);
        case (kinds[phase])
@@ -203,12 +213,12 @@
 -        default:     chunk[last - (NODES - 5)] = stimulus::random_leaf(1'b1);
 +        CHAIN_BREAK:      chunk[last - (NODES - 5)] = word_breaker(10'(pick(NODES)), 10'(pick(NODES)), 2 + pick(3));
 +        CHAIN_KEEP:       chunk[last - (NODES - 5)] = stimulus::traffic_compare(10'(pick(NODES)), 10'(pick(NODES)));
-+        CHAIN_ERROR_LEAF: chunk[last - (NODES - 5)] = leaf(ERROR, {2'd0, 10'(pick(NODES))});
++        CHAIN_ERROR_LEAF: chunk[last - (NODES - 5)] = leaf(ERROR, {leaf_bits[phase], 10'(pick(NODES))});
 +        default:          chunk[last - (NODES - 5)] = stimulus::random_leaf(1'b1);
        endcase
        push_config(config_beat(10'(NODES - 5), 5, 1'b1, chunk, stimulus::random_beat()));
  
-@@ -1492,9 +1536,11 @@ module pfe_engine_tb;
+@@ -1547,9 +1601,11 @@
        foreach (beats[i])
          scratch.apply_config(beats[i]);
        result = scratch.walk(stimulus::traffic_header());
@@ -222,7 +232,7 @@
          fail($sformatf("bench: chain of phase %0d ends after %0d reads with rule %h", phase, result.steps, result.rule));
  
        for (int i = 0; i < 2 * PARTITIONS; i++)
-@@ -1504,6 +1550,7 @@ module pfe_engine_tb;
+@@ -1559,6 +1615,7 @@
  
      require_cause(CAUSE_WORD_RULE, breaks_before, "walks that break the word rule at the 1,024th read");
      require_cause(CAUSE_STEP_LIMIT, limits_before, "walks to the step limit through every node");
@@ -230,7 +240,7 @@
      if (leaf_records == leaves_before)
        fail("bench: no walk ended at a leaf as the 1,024th read");
    endtask
-@@ -1998,10 +2045,8 @@ module pfe_engine_tb;
+@@ -2054,10 +2111,8 @@
      wait_cycles(50);
      figure("cycles", cycle);
      figure("headers", headers_accepted);
@@ -245,7 +255,7 @@
      errors += u_hdr_check.errors + u_vrd_check.errors;
 --- a/tb/pfe_mbist_fault_tb.sv
 +++ b/tb/pfe_mbist_fault_tb.sv
-@@ -48,7 +48,7 @@ module pfe_mbist_fault_tb;
+@@ -48,7 +48,7 @@
    // ---------------------------------------------------------------- clocks
    localparam realtime     TCK_PERIOD   = 20.0;
    localparam logic [63:0] ARM_MARKER   = 64'h5AFE_0000_0000_0001;
@@ -256,7 +266,7 @@
    int      errors = 0;
 --- a/tb/pfe_model_tb.sv
 +++ b/tb/pfe_model_tb.sv
-@@ -110,7 +110,24 @@ module pfe_model_tb;
+@@ -110,7 +110,24 @@
      // ---------------------------------------------------------------- leaf with the error verdict
      image[5] = leaf(4'hF, 12'd4000);
      load(model, image);
@@ -282,7 +292,7 @@
  
      // ---------------------------------------------------------------- step limit
      image.delete();
-@@ -134,6 +151,9 @@ module pfe_model_tb;
+@@ -134,6 +151,9 @@
      image[1023] = leaf(4'h6, 12'd1023);
      load(model, image);
      expect_walk(model, header, 4'h6, 1023, "leaf at read 1024");
