@@ -1086,7 +1086,185 @@ threshold-voltage swap, such as the SLVT cell of the same footprint that
 release 1.1 used for a slew, changes the base layers, so a slew fix in a
 metal-only change uses a spare buffer instead.
 
-16 References
+16 Release 2.1 Metal-Only Change
+================================
+
+16.1 Change
+-----------
+
+Release 2.1 tells a leaf of verdict 4'hF from an error. Such a leaf
+returns verdict 4'hF with cause 3 in rule bits 11:10 and its own rule bits
+9:0 (Stirling-PFE Interface Specification, section 4.3). Errors, causes 0
+to 2, and leaves of every other verdict are unchanged, so software reads
+cause 3 as a leaf's verdict and causes 0 to 2 as errors. A leaf read as
+the 1,024th node still ends its walk at the leaf, and so also gives cause
+3 when its verdict is 4'hF. The IDCODE version moves from 4'h3 to 4'h4
+(IDCODE 32'h4504_6001).
+
+The change is made on the signed-off release 2.0 layouts in metal alone.
+The release 2.0 RTL, model, benches and layout scripts stay as they are,
+and ``make signoff`` still rebuilds release 2.0. The change is three
+patches in ``eco/`` (RTL, IDCODE version, then the model, benches and
+hand-written mutants) and a fourth for the interface document, which
+``make eco-tree`` applies to a copy of the tree in ``build/eco/tree``.
+
+16.2 Gates
+----------
+
+In each lane the new term is a leaf whose verdict is 4'hF, taken from the
+compare stage registers ``compare_leaf`` and ``compare_operand[15:12]``,
+and each of rule bits 10 and 11 ORs it into its release 2.0 input. The
+compare registers drive only their inverted output (QN), so the term is
+the NOR of the inverted leaf flag and verdict bits, split into a NOR3 and
+a NOR2 whose outputs meet in the AND half of an AO21 for each rule bit.
+
+::
+
+   upper   = NOR3(QN verdict[13], QN verdict[14], QN verdict[15])
+   lower   = NOR2(QN verdict[12], QN compare_leaf)
+   rule[b] = AO21(upper, lower, release input of rule[b]),  b = 10, 11
+
+The gates per lane are listed below, each taken from the clusters of
+section 15.3 by ``flow/eco/partition.tcl``. The script finds the lane's
+registers by their RTL names and the free spares by query (a spare gate
+is free while its inputs hang on its cluster's tie nets and its output is
+open). It prices each pair of a gate and a free spare of its cell by the
+Manhattan distances from the spare to the points that the gate wires to:
+the lane's seven registers for the NOR3 and the NOR2, the rule register
+and the lane's NOR pair for an AO21. The cheapest pair over all lanes is
+taken first, and so on until every gate has a spare, so that no lane's
+order decides which gets a spare that two could use. Each lane then takes
+the four gates of one cluster.
+
+======= ================ ================ ================== ==================
+Lane    NOR3             NOR2             AO21, bit 10       AO21, bit 11
+======= ================ ================ ================== ==================
+0       spare_c01_nor3   spare_c01_nor2   spare_c01_ao21_1   spare_c01_ao21_0
+1       spare_c06_nor3   spare_c06_nor2   spare_c06_ao21_1   spare_c06_ao21_0
+2       spare_c05_nor3   spare_c05_nor2   spare_c05_ao21_0   spare_c05_ao21_1
+3       spare_c08_nor3   spare_c08_nor2   spare_c08_ao21_0   spare_c08_ao21_1
+======= ================ ================ ================== ==================
+
+The partition uses 16 of its 182 spare gates, in clusters 01, 05, 06 and
+08. The 166 free gates are listed below by kind.
+
+=============== ====== ====== =================================================
+Cell            Used   Free   Note
+=============== ====== ====== =================================================
+NOR3x1          4      9      clusters 01, 05, 06 and 08 used
+NOR2x1          4      9      clusters 01, 05, 06 and 08 used
+AO21x1          8      18     both of clusters 01, 05, 06 and 08 used
+Other gates     0      130    inverters, buffers, NAND2, AND2, OR2, AOI22,
+                              AND5, XOR2
+=============== ====== ====== =================================================
+
+The placed reach of section 15.4 still holds (32.9 um to every kind). The
+free gates alone leave some registers beyond 35 um of a gate of the three
+kinds used, as listed below, in lanes 1 to 3 and beside them. A later
+change there takes such a gate from the next cluster, or builds a NOR from
+an AOI22 or a NAND2 and an inverter. The floorplan check of the routed
+partition gives these figures.
+
+=============== ========== ===================== ===================================
+Kind            Registers  Farthest              Register
+=============== ========== ===================== ===================================
+AO21            99         51.4 um               lane 3 ``compare_miss_next[0]``
+NOR2            95         52.9 um               lane 3 ``compare_miss_next[2]``
+NOR3            106        52.7 um               lane 3 ``compare_miss_next[0]``
+=============== ========== ===================== ===================================
+
+The engine uses no gate. Revision bits 0, 1 and 2 move to the other cell
+of their pair (4'h3 to 4'h4), and bit 3 stays on its tie-low cell.
+
+16.3 Route and Masks
+--------------------
+
+The ECO stage holds every wire of every other net in place while the
+router works, and routes only the nets that gain or lose a pin. A
+functional net that gains a spare input keeps its wire and gets a branch,
+and a rule register's former input keeps its wire except the piece that
+reached the register. The spares' tie nets, their new outputs and the
+revision bit nets are kept to M2 and M3, with their vias and the pins'
+own M1. No cell is added, removed, moved or resized, and fill and decap
+stay where they are.
+
+``flow/eco/changed_layers.py`` compares the routed DEF with the release
+2.0 DEF and lists each net whose wiring differs and the layers of every
+shape added or taken away, counting a via on its cut and both of its
+metals. It fails on any cell that was added, removed, moved or resized.
+The nets and layers are listed below.
+
+=========== ===== ================================================= ===========
+Level       Nets  Nets by kind                                      Layers
+=========== ===== ================================================= ===========
+Partition   52    16 spare outputs, 8 tie nets, 20 compare register M1 to M6,
+                  outputs that gain a branch, 8 former rule inputs  V1 to V5
+Engine      3     revision bits 0, 1 and 2                          M1 to M3,
+                                                                    V1, V2
+=========== ===== ================================================= ===========
+
+The spares' own wiring needs M1 to M3 and V1 and V2, five masks. The
+router joins the branch of a compare register's output to the nearest
+metal of that net, and a former rule input gives back its piece to the
+register on the layers that it used. For 20 of the 28 functional nets
+that wiring reaches M4 or above (6 reach M4, 6 M5 and 8 M6 at most), so
+the partition's change redraws every one of its 11 metal and via masks,
+and the engine, whose GDS holds the partitions, redraws the same 11. M7
+to M9 and V6 to V8 stay as released. The router has no way to keep a
+net's new branch below the net's existing wire without routing the whole
+net anew, which redraws more of the upper layers, and the tries that
+bounded the branches are listed in record ``runs/x02_metal_eco.rst``. A
+later metal change that must stay below M4 needs a branch route of that
+kind, or spares wired to nets that lie on M1 to M3 alone.
+
+16.4 Timing
+-----------
+
+The new paths run from the compare registers through a NOR3 or NOR2 and
+an AO21 into rule bits 10 and 11, one cycle at 900 MHz. The latest input
+of each rule bit still comes from ``compare_leaf`` through the release
+path, which now runs through the AO21 as well. On the router's extraction
+of the ECO partition the eight rule-bit inputs arrive 52 to 85 ps later at
+SS and 13 to 28 ps later at FF than in release 2.0, as listed below. The
+worst of them keeps +642.9 ps of setup slack at SS and +47.9 ps of hold
+slack at FF, and each compare register's output gains one gate input and
+its branch.
+
+====== ===== =============== =============== =============== ===============
+Lane   Bit   Setup slack SS  Later at SS     Hold slack FF   Later at FF
+====== ===== =============== =============== =============== ===============
+0      10    +769.8 ps       +76.0 ps        +51.5 ps        +27.7 ps
+0      11    +642.9 ps       +84.5 ps        +56.1 ps        +26.1 ps
+1      10    +720.9 ps       +61.5 ps        +64.5 ps        +15.9 ps
+1      11    +716.1 ps       +65.5 ps        +63.5 ps        +25.2 ps
+2      10    +708.0 ps       +54.6 ps        +52.2 ps        +20.0 ps
+2      11    +706.2 ps       +52.3 ps        +47.9 ps        +20.2 ps
+3      10    +666.8 ps       +65.2 ps        +57.8 ps        +13.3 ps
+3      11    +678.8 ps       +73.7 ps        +52.9 ps        +16.1 ps
+====== ===== =============== =============== =============== ===============
+
+16.5 Sign-Off
+-------------
+
+Each level has a sign-off configuration of its own
+(``signoff/pfe_partition_eco.toml``, ``signoff/pfe_engine_eco.toml``),
+with the locked limits, the patched RTL and benches, and a ``[frozen]``
+table that starts from the routed release 2.0 DEF and keeps ports, pins,
+pin order, outline, placement, clock tree and base layers. The sign-off
+command's ``layers`` holds the wires, vias and fill of the layers that it
+names, and ``except`` names what may change there. Each configuration
+therefore names every routing and cut layer of its level and excepts
+exactly the nets of the table in section 16.3, so that the check proves
+every other wire unchanged. The spare cells are not listed, because the
+check finds no change in them: their places and sizes stay, and only
+their pins' nets change. The goals are 0 cells added, removed, moved and
+resized, and 52 nets rerouted at the partition and 3 at the engine.
+
+The engine reads the ECO partition through new abstract and timing views.
+A slew or timing fix of a metal-only change takes another spare buffer
+(section 15.6), and this change needed none.
+
+17 References
 ==============
 
 1. IEEE Standard for Test Access Port and Boundary-Scan Architecture,

@@ -30,20 +30,19 @@ except = ["_00745_", "_00746_", "_00747_", "_00748_", "_00785_", "_00786_",
           "_00828_", "_00865_", "_00866_", "_00867_", "_00868_",
           "_02595_", "_02597_", "_02599_", "_02601_", "_08441_",
           "_08442_", "_08454_", "_08456_", "_08471_", "_08472_",
-          "_08491_", "_08492_", "spare_c01_nor2_out",
+          "_08491_", "_08492_", "spare_c01_ao21_0_out",
+          "spare_c01_ao21_1_out", "spare_c01_nor2_out",
           "spare_c01_nor3_out", "spare_c01_tie_0",
-          "spare_c01_tie_1", "spare_c03_ao21_0_out",
-          "spare_c03_ao21_1_out", "spare_c03_tie_1",
-          "spare_c05_ao21_0_out", "spare_c05_nor2_out",
+          "spare_c01_tie_1", "spare_c05_ao21_0_out",
+          "spare_c05_ao21_1_out", "spare_c05_nor2_out",
           "spare_c05_nor3_out", "spare_c05_tie_0",
-          "spare_c05_tie_1", "spare_c06_nor2_out",
+          "spare_c05_tie_1", "spare_c06_ao21_0_out",
+          "spare_c06_ao21_1_out", "spare_c06_nor2_out",
           "spare_c06_nor3_out", "spare_c06_tie_0",
           "spare_c06_tie_1", "spare_c08_ao21_0_out",
           "spare_c08_ao21_1_out", "spare_c08_nor2_out",
           "spare_c08_nor3_out", "spare_c08_tie_0",
-          "spare_c08_tie_1", "spare_c09_ao21_1_out",
-          "spare_c09_tie_1", "spare_c11_ao21_0_out",
-          "spare_c11_ao21_1_out", "spare_c11_tie_1"]
+          "spare_c08_tie_1"]
 reason = "release 2.1 metal-only ECO: a leaf of verdict 4'hF gives cause 3, from four spare gates a lane; the nets are those that the change rewires, as flow/eco/changed_layers.py lists them"
 
 # ---------------------------------------------------------------- change targets
@@ -68,7 +67,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 55
+max    = 52
 
 # ---------------------------------------------------------------- modes
 [[mode]]
