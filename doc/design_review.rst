@@ -441,3 +441,87 @@ form as section 2, with the result of its covering check on the release
        and are named, counted and checked apart from the logic.
      - review of the text
      - closed
+
+5 Release 2.1 Change Review
+===========================
+
+The release 2.1 change (Specification, section 16, in its first form) was
+reviewed before the release run by a review that had no part in it. It
+read the specification and interface text, the patches, the ECO and
+sign-off scripts and the development layouts of run X02, evaluated the
+gate cone of each lane's rule bits 10 and 11 in the routed ECO netlist
+over every value of the leaf flag, the word-rule flag and the verdict and
+rule bits (no difference from the RTL, and exactly the 16 expected leaf
+4'hF differences on the release 2.0 netlist), diffed both netlists
+against release 2.0 (68 pin changes in the partition, 6 in the engine),
+timed the rule bits, ran the floorplan check and the router's DRC on both
+partition layouts, and ran the RTL bench with a monitor of each lane. It
+did not run the sign-off command, gate-level simulation or the four-state
+check. It worked these cases through the change: a leaf 4'hF whose rule
+bits 11:10 are already 3, and one whose bits are 0, a leaf of verdict
+4'hE, each error cause, the 1,024th read as a leaf 4'hF and as an inner
+node, a walk with no valid diagram and the first walk after a
+configuration beat. Each gave the release 2.1 rule. Its findings are
+listed below, with the result of the covering check on the release 2.1
+layouts (run R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - The text named only NOR2 and NOR3 as short of reach after the
+       change. Counted over the free gates, 34 registers of lane 3 were
+       also beyond 35 um of a free AO21 (41.3 um), and the check printed 6
+       of 235 register and kind pairs.
+     - moderate
+     - The floorplan check lists the registers beyond reach of a free gate
+       by kind, with count, lanes and the farthest; section 16.2 gives the
+       figures of each kind.
+     - floorplan check of the routed ECO partition
+     - closed
+   * - T2
+     - Spares were taken lane by lane, so lane 0 took an AO21 of cluster
+       08 that lane 3 needed; lane 3's bit 11 then came 137.2 ps later at
+       SS than in release 2.0, against the 58 ps that section 16.4 gave
+       for every bit.
+     - minor
+     - The stage takes the cheapest pair of gate and free spare over all
+       lanes, priced by the gate's wire ends; each lane uses one cluster,
+       and the bits arrive 52 to 85 ps later, as section 16.4 lists.
+     - ``5_eco_spares.txt`` and the timing of the rule bits (run X02)
+     - closed
+   * - T3
+     - No bench run sent a leaf of verdict 4'hF through lane 1 of
+       partition 0, and lane 3 only by chance, so the gate-level runs,
+       which look at that partition, never exercised lane 1's spares.
+     - moderate
+     - ``fields`` puts leaves of every verdict and every value of rule
+       bits 11:10 in all four banks, and ``long_walks`` ends step-limit
+       chains at leaves 4'hF in banks 1 and 3; every lane of every
+       partition reads one, and a mutant that drops cause 3 in lane 1
+       alone is killed.
+     - sign-off bench and gate simulation of both ECO configurations
+     - closed
+   * - T4
+     - The integration datasheet of the patched tree still gave IDCODE
+       32'h3504_6001 and version 4'h3, said that the spares carry no
+       function and had no release 2.1 section.
+     - moderate
+     - A fifth patch gives the datasheet release 2.1's IDCODE, revision
+       wiring, spare use and figures.
+     - ``make eco-tree``
+     - closed
+   * - T5
+     - Section 16.3 cited a record of the route tries that did not exist.
+     - minor
+     - Record ``runs/x02_metal_eco.rst`` gives the tries and their
+       outcomes.
+     - --
+     - closed

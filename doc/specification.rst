@@ -1103,10 +1103,11 @@ the 1,024th node still ends its walk at the leaf, and so also gives cause
 
 The change is made on the signed-off release 2.0 layouts in metal alone.
 The release 2.0 RTL, model, benches and layout scripts stay as they are,
-and ``make signoff`` still rebuilds release 2.0. The change is three
-patches in ``eco/`` (RTL, IDCODE version, then the model, benches and
-hand-written mutants) and a fourth for the interface document, which
-``make eco-tree`` applies to a copy of the tree in ``build/eco/tree``.
+and ``make signoff`` still rebuilds release 2.0. The change is five
+patches in ``eco/``: the RTL, the IDCODE version, the model with the
+benches and hand-written mutants, the interface document and the
+integration datasheet. ``make eco-tree`` applies them to a copy of the
+tree in ``build/eco/tree``.
 
 16.2 Gates
 ----------
