@@ -80,6 +80,10 @@ E21      6e38cca+   pfe_engine     route        --       --      --     --      
 C05      6e38cca    both           CI 18.0 min  --       --      --     --       --    --       --
 R10      6e38cca    both           release 2.0  +158.9   0       +13.1  0        0     2,246    r10_release_2_0.rst
 C06      fada428    both           CI 12.5 min  --       --      --     --       --    --       --
+B02      229ce96+   pfe_partition  mutants      --       --      --     --       --    --       b01_mutants.rst
+X02      3cc12a5    both           ECO          +158.9   0       +12.8  0        0     2,246    x02_metal_eco.rst
+R11      3cc12a5    both           release 2.1  +158.9   0       +12.8  0        0     2,246    r11_release_2_1.rst
+C07      @C07@    both           CI @C07T@  --       --      --     --       --    --       --
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
 
 Runs P08 to P12 and E14 to E20 developed release 2.0; a commit with a
@@ -94,6 +98,15 @@ tree on commit 6e38cca (``runs/e21_signoff_extraction.patch``) and was
 stopped unsettled. Run C06 is a CI dry run of commit fada428 (the
 release commit with its documents) with the default jobs on an otherwise
 idle machine: 11 of 11 steps passed.
+
+Run X02 developed the release 2.1 metal-only ECO on the release 2.0
+layouts, in the working trees of the commits up to 3cc12a5; its adopted
+layouts are those of the release run R11, and its slacks are the
+partition's at sign-off (the engine's are +89.2 ps and +9.7 ps). Run B02
+is the partition's mutant draw with the lane-order check, in the working
+tree of commit 229ce96. Run C07 is a CI dry run with the release 2.1
+steps in, beside the release run R11, so its time is not one of an idle
+machine.
 
 Runs C01 and C02 are CI dry runs: ``.ci/run`` in a fresh clone with an
 empty HOME, on an otherwise idle machine, with the release 1.1 steps in.
