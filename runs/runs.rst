@@ -83,7 +83,7 @@ C06      fada428    both           CI 12.5 min  --       --      --     --      
 B02      229ce96+   pfe_partition  mutants      --       --      --     --       --    --       b01_mutants.rst
 X02      3cc12a5    both           ECO          +158.9   0       +12.8  0        0     2,246    x02_metal_eco.rst
 R11      3cc12a5    both           release 2.1  +158.9   0       +12.8  0        0     2,246    r11_release_2_1.rst
-C07      @C07@    both           CI @C07T@  --       --      --     --       --    --       --
+C07      c3a8e38    both           CI 24.1 min  --       --      --     --       --    --       --
 ======== ========== ============== ============ ======== ======= ====== ======== ===== ======== ========================
 
 Runs P08 to P12 and E14 to E20 developed release 2.0; a commit with a

@@ -68,7 +68,7 @@ release 1.0 (commit 60b5c54). Nothing is left in `signoff/pending`.
 | Four-state reset | no control output unknown after reset | known at both levels (resynthesized and routed ECO netlists) | known at both levels (synthesized netlists, revision bits as tie-cell constants) | known at both levels | known at both levels | closed |
 | Mutants caught | 26 of 30, 14 of 20 control | engine 29 and 17, partition 30 and 19 (the lane-order check of run B02) | engine 29 and 17, partition 29 and 19 | engine 29 and 17, partition 29 and 19 | the same | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% | 100% and 100% | closed |
-| CI duration | near 20 minutes | see run C07 | 12.5 minutes, 11 steps in three lanes, on an idle machine (run C06, commit fada428); 18.0 minutes with four jobs beside a release run (run C05, commit 6e38cca) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | closed |
+| CI duration | near 20 minutes | 24.1 minutes, 15 steps in three lanes, with four jobs beside the release run R11 (run C07, commit c3a8e38) | 12.5 minutes, 11 steps in three lanes, on an idle machine (run C06, commit fada428); 18.0 minutes with four jobs beside a release run (run C05, commit 6e38cca) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | four steps longer from release 2.1; not timed on an idle machine (C07 ran beside R11) |
 | Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,710 and 7,723 after synthesis of the patched RTL; 93,250 over all levels; routed as release 2.0 | 10,666 and 7,723 after synthesis; 92,898 over all levels (the sign-off count of the synthesized netlists, which hold no spares); routed 14,634 and 18,701 with 208 and 256 spares | 10,666 and 7,723; 92,906 over all levels | 10,661 and 7,719; 92,862 | estimates corrected |
 
 `make eco-signoff` of run R11 ended with status 0: SIGNOFF PASS on both
