@@ -1079,9 +1079,9 @@ A later change on release 2.0 is an ECO with its patches in ``eco/`` and a
 sign-off configuration of its own for each level that it touches, with the
 same locked limits. Its ``[frozen]`` table keeps ports, placement,
 clock_tree, pins, pin_order, outline and base_layers (the same cells in the
-same places, fill too), except the ``spare_c*`` cells that it uses; it
-leaves out the metal layers that it rewires. Its own targets are zero
-cells added, removed, moved and resized, and the nets that it reroutes. A
+same places, fill too), and the wires of every layer except those of the
+nets that it rewires (section 16.5). Its own targets are zero cells added,
+removed, moved and resized, and the nets that it reroutes. A
 threshold-voltage swap, such as the SLVT cell of the same footprint that
 release 1.1 used for a slew, changes the base layers, so a slew fix in a
 metal-only change uses a spare buffer instead.

@@ -40,19 +40,19 @@ pfe_engine_eco,bench_overtaken_worst,13
 pfe_engine_eco,bench_packets_per_kilocycle,1000
 pfe_engine_eco,bench_unbalanced_bound_per_kilocycle,571
 pfe_engine_eco,bench_unbalanced_packets_per_kilocycle,572
-pfe_engine_eco,cell_area_um2,2313.92
+pfe_engine_eco,cell_area_um2,2362.11
 pfe_engine_eco,core_area_um2,110813
 pfe_engine_eco,die_area_um2,111543
 pfe_engine_eco,excepted_endpoints,552
 pfe_engine_eco,exceptions,12
-pfe_engine_eco,hold_slack_ns,0.011752
+pfe_engine_eco,hold_slack_ns,0.009696
 pfe_engine_eco,max_delays_ns,1.111
 pfe_engine_eco,period_ns,1.111
-pfe_engine_eco,power_mw,184.584
-pfe_engine_eco,setup_slack_ns,0.07403
+pfe_engine_eco,power_mw,183.26
+pfe_engine_eco,setup_slack_ns,0.089172
 pfe_engine_eco,synth_cells,7723
 pfe_engine_eco,timed_endpoints,38994
-pfe_engine_eco,wire_length_um,392314
+pfe_engine_eco,wire_length_um,398166
 pfe_partition,bench_capacity_headers,180
 pfe_partition,bench_cycles,6738
 pfe_partition,bench_cyclic_latency_worst_cycles,4623
@@ -93,15 +93,15 @@ pfe_partition_eco,bench_overtaken_worst,13
 pfe_partition_eco,bench_packets_per_kilocycle,1000
 pfe_partition_eco,bench_unbalanced_bound_per_kilocycle,571
 pfe_partition_eco,bench_unbalanced_packets_per_kilocycle,572
-pfe_partition_eco,cell_area_um2,2244.04
+pfe_partition_eco,cell_area_um2,2245.92
 pfe_partition_eco,core_area_um2,9810.36
 pfe_partition_eco,die_area_um2,11644.8
 pfe_partition_eco,excepted_endpoints,0
 pfe_partition_eco,exceptions,7
-pfe_partition_eco,hold_slack_ns,0.008865
+pfe_partition_eco,hold_slack_ns,0.012787
 pfe_partition_eco,period_ns,1.111
-pfe_partition_eco,power_mw,21.275
-pfe_partition_eco,setup_slack_ns,0.15291
-pfe_partition_eco,synth_cells,10666
+pfe_partition_eco,power_mw,21.1589
+pfe_partition_eco,setup_slack_ns,0.158863
+pfe_partition_eco,synth_cells,10710
 pfe_partition_eco,timed_endpoints,26381
-pfe_partition_eco,wire_length_um,139423
+pfe_partition_eco,wire_length_um,137591

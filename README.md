@@ -43,8 +43,8 @@ release 1.0 (commit 60b5c54). Nothing is left in `signoff/pending`.
 
 | Target | Specification | Release 2.1, run R11, commit 3cc12a5 | Release 2.0, run R10, commit 6e38cca | Release 1.1, run R06, commit fa58a6c | Release 1.0, run R05, commit 60b5c54 | State |
 |---|---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen and goals among them); 31 with `--release` | SIGNOFF PASS, 28 checks; 29 with `--release` (record compared) | SIGNOFF PASS, 29 checks (frozen and goals among them); 30 with `--release` | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, goals and levels among them); 32 with `--release` | SIGNOFF PASS, 29 checks (levels among them); 30 with `--release` (record compared) | SIGNOFF PASS, 30 checks (frozen, goals and levels among them); 31 with `--release` | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen and goals among them); 29 with `--release` (record compared) | SIGNOFF PASS, 28 checks; 29 with `--release` (record compared) | SIGNOFF PASS, 29 checks (frozen and goals among them); 30 with `--release` | SIGNOFF PASS, 28 checks; 29 with `--release` | closed |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, goals and levels among them); 30 with `--release` (record compared) | SIGNOFF PASS, 29 checks (levels among them); 30 with `--release` (record compared) | SIGNOFF PASS, 30 checks (frozen, goals and levels among them); 31 with `--release` | SIGNOFF PASS, 29 checks; 30 with `--release` | closed |
 | Spare cells | about 1 to 2% of each level's cells, every register within reach (specification, section 15) | partition 16 gates in use (a NOR3, a NOR2 and two AO21 a lane, clusters 01, 05, 06, 08), 166 of 182 free; placed reach 32.9 um, free gates up to 52.9 um (listed by the floorplan check); top none used | partition 13 clusters, 208 cells (2.0% of 10,666 synthesized, 1.4% of 14,634 routed), largest distance 32.9 um (at most 35); top 16 clusters, 256 cells (3.3% of 7,723 synthesized, 1.4% of 18,701 routed), 46.8 um (at most 50); 1,920 in the engine | none | none | closed; the top's share is over 2%, for its reach |
 | Metal-programmable revision | IDCODE version from tie cells a metal change can rewire | 4'h4 from the wiring (bits 0 to 2 moved to the other cell of their pair); March C- on the routed netlist reads 32'h4504_6001, and 32'h0504_6001 with bit 2 rewired | 4'h3 read back from the wiring of `u_tap.u_revision`; March C- on the routed netlist reads 32'h3504_6001, and 32'h7504_6001 with bit 2 rewired | -- | -- | closed |
 | Error cause in the rule field | causes 0, 1 and 2 of the Interface Specification, section 4.3 | cause 3 for a leaf of verdict 4'hF; 14 hand-written mutants of the change and the causes killed (`make eco-mutants`) | in the RTL; eight hand-written mutants of the cause and the version killed (`make cause-mutants`) | the ECO; seven hand-written mutants killed | rule = node address | closed |
@@ -71,10 +71,12 @@ release 1.0 (commit 60b5c54). Nothing is left in `signoff/pending`.
 | CI duration | near 20 minutes | 24.1 minutes, 15 steps in three lanes, with four jobs beside the release run R11 (run C07, commit c3a8e38) | 12.5 minutes, 11 steps in three lanes, on an idle machine (run C06, commit fada428); 18.0 minutes with four jobs beside a release run (run C05, commit 6e38cca) | 14.9 minutes on an idle machine (run C02) | about 20 minutes | four steps longer from release 2.1; not timed on an idle machine (C07 ran beside R11) |
 | Cells | partition 22,000, top 13,000, engine about 190,000 (estimates) | 10,710 and 7,723 after synthesis of the patched RTL; 93,250 over all levels; routed as release 2.0 | 10,666 and 7,723 after synthesis; 92,898 over all levels (the sign-off count of the synthesized netlists, which hold no spares); routed 14,634 and 18,701 with 208 and 256 spares | 10,666 and 7,723; 92,906 over all levels | 10,661 and 7,719; 92,862 | estimates corrected |
 
-`make eco-signoff` of run R11 ended with status 0: SIGNOFF PASS on both
-ECO configurations (30 checks at the partition and 31 at the engine, the
-frozen keeps and the goals among them, the sign-off record renewed) and
-every own check passing on the ECO netlists. It rebuilt the release 2.0
+`make eco-signoff` of run R11 ended with status 0 in 86 minutes: SIGNOFF
+PASS on both ECO configurations (28 checks at the partition and 29 at the
+engine, the frozen keeps and the goals among them, the sign-off record
+renewed; the lock check had no locked limits to compare in the release
+clone, and passed in run C07) and every own check passing on the ECO
+netlists. It rebuilt the release 2.0
 layouts with run R10's DEF checksums first. The sign-off command then
 passed both ECO configurations with `--release`, each comparing its
 figures with `runs/signoff.csv`, and `make eco-handoff` wrote the views of
