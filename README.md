@@ -78,9 +78,12 @@ renewed; the lock check had no locked limits to compare in the release
 clone, and passed in run C07) and every own check passing on the ECO
 netlists. It rebuilt the release 2.0
 layouts with run R10's DEF checksums first. The sign-off command then
-passed both ECO configurations with `--release`, each comparing its
-figures with `runs/signoff.csv`, and `make eco-handoff` wrote the views of
-release 2.1 with their check (record `runs/r11_release_2_1.rst`). Figures
+passed both ECO configurations with `--release` (29 and 30 checks), each
+comparing its figures with `runs/signoff.csv`. `make eco-handoff` wrote
+the 34 views of release 2.1 with a manifest naming release 2.1 and commit
+3cc12a5, and `make eco-handoff-check` gave the engine's sign-off slacks
+exactly and the partition's within 0.8 ps (record
+`runs/r11_release_2_1.rst`). Figures
 through the SRAM macros rest on their typical-only model and are
 estimates.
 
