@@ -82,7 +82,8 @@ At full rate the engine accepts one beat in every cycle.
 - when the two-entry intake buffer is full, which happens while a
   configuration beat waits at the barrier (section 5.3) and when no
   partition can take the next header (no credit, or no partition whose last
-  header was sent 8 or more cycles ago);
+  header was sent 8 or more cycles ago). The buffer is full once one beat
+  has been taken behind a configuration beat that waits at the barrier;
 - from the cycle after a memory-test request reaches ``core_clk`` until the
   test is stopped again (section 7).
 
@@ -256,8 +257,12 @@ The order of records is free: records of different packets may leave in
 any order. Every arbiter is round-robin, so no record waits indefinitely: a
 walker waiting for its lane is granted within 15 cycles, a finished walker
 enters its result queue after at most 15 other records of its partition,
-and the merge serves a non-empty queue at least once in every 8 records. Backpressure on ``vrd_tready`` fills the result queues, holds
-finished walkers and then stops the intake, and loses no record.
+and the merge serves a non-empty queue at least once in every 8 records.
+Backpressure on ``vrd_tready`` fills the result queues, holds finished
+walkers and then stops the intake, and loses no record. With
+``vrd_tready`` held at 0, an idle engine takes 180 headers before
+``hdr_tready`` stays 0: 128 in the walkers, 32 in the result queues, 18 in
+the merge and 2 in the intake.
 
 7 Memory Test
 =============
@@ -454,9 +459,11 @@ Scan is muxed-D with synchronous reset, in 16 chains. Each chain passes
 through the top and all eight partitions, in partition order 0 to 7.
 ``scan_en`` = 1 shifts every chain one bit per cycle, from ``scan_in[i]``
 towards ``scan_out[i]``. ``test_mode`` = 1 blocks the memory-test request
-from the TAP, whose registers are not in any chain. With ``test_mode`` = 1,
-``scan_en`` = 1 also blocks every access to the 64 macros, so that a shift
-never writes a macro and a capture reads the contents written before it.
+from the TAP, whose registers are not in any chain. A request held off this
+way starts the test when ``test_mode`` returns to 0 with run still 1.
+With ``test_mode`` = 1, ``scan_en`` = 1 also blocks every access to the 64
+macros, so that a shift never writes a macro and a capture reads the
+contents written before it.
 With ``test_mode`` = 1 and ``scan_en`` = 0 the engine classifies headers as
 in normal operation, and only the memory-test request is blocked. Every chain ends in a lockup latch, so ``scan_out`` changes after the
 falling edge of the shift clock. With ``test_mode`` = 0 and ``scan_en`` = 0
